@@ -19,7 +19,7 @@ HEAD_BACK = flow/asap7_corners.tcl flow/asap7_settings.tcl constraints/sau_head_
 HEAD_VIEWS = $(HEAD)/views
 
 .PHONY: all synth-head floorplan-head pins-head pdn-head scan-head place-head report-head check-head test-check-head clean-head
-.PHONY: scan-enable-head cts-head route-head final-head views-head
+.PHONY: scan-enable-head cts-head route-head eco-head final-head views-head
 all: report-head
 
 FORCE:
@@ -52,6 +52,8 @@ $(HEAD_STAMPS)/global_route.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_head/global_route.tcl $(HEAD_BACK)
 $(HEAD_STAMPS)/detail_route.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_head/detail_route.tcl $(HEAD_BACK)
+$(HEAD_STAMPS)/eco.hash: FORCE
+	@flow/stamp.sh $@ flow/sau_head/eco.tcl flow/vt_swap.tcl $(HEAD_BACK)
 $(HEAD_STAMPS)/final.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_head/final.tcl $(HEAD_BACK) constraints/sau_head_shift.sdc
 $(HEAD_STAMPS)/views.hash: FORCE
@@ -122,8 +124,14 @@ $(HEAD)/5_route.odb: $(HEAD)/5_grt.odb $(HEAD_STAMPS)/detail_route.hash
 
 route-head: $(HEAD)/5_route.odb
 
+# Repair on the routed layout
+$(HEAD)/5_eco.odb: $(HEAD)/5_route.odb $(HEAD_STAMPS)/eco.hash
+	$(OPENROAD) flow/sau_head/eco.tcl > $(HEAD)/logs/5_eco.log 2>&1
+
+eco-head: $(HEAD)/5_eco.odb
+
 # Fill, final database, abstract, netlist and parasitics
-$(HEAD)/6_final.odb: $(HEAD)/5_route.odb $(HEAD_STAMPS)/final.hash
+$(HEAD)/6_final.odb: $(HEAD)/5_eco.odb $(HEAD_STAMPS)/final.hash
 	$(OPENROAD) flow/sau_head/final.tcl > $(HEAD)/logs/6_final.log 2>&1
 	cp constraints/sau_head_func.sdc constraints/sau_head_shift.sdc $(HEAD_VIEWS)/
 
@@ -173,6 +181,15 @@ clean-head:
 
 include flow/sau_top/top.mk
 include flow/checks.mk
+
+# Sign-off
+# The partition's run comes first, because the top's levels check reads it.
+# A run whose failures all stand in signoff/pending ends OPEN with exit 0.
+.PHONY: signoff
+signoff: final-head views-head final-top
+	signoff run signoff/sau_head.toml -j 8
+	signoff run signoff/sau_top.toml -j 8
+	$(MAKE) measure flat-timing ir-sum scan-shift scan-shift-top reset-xcheck
 
 # Landing checks, run by .ci/run
 .PHONY: ci

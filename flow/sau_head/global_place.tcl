@@ -19,6 +19,15 @@ if {[regexp {not found|unconstrained|missing set_|no clock|loop} $messages]} {
 set_global_routing_layer_adjustment M2-M6 0.25
 global_placement -timing_driven -routability_driven -density 0.70
 
+# Tie cells
+# The kept hierarchy leaves constant inputs of the exp_base_change instances
+# unfolded, so one tie cell drove 263 pins at a 773 ps transition. Each pin
+# gets a tie cell of its own, placed beside it.
+foreach {master port} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
+  set library [get_name [get_property [lindex [get_lib_cells */$master] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$master/$port
+}
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10

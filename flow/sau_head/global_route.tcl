@@ -24,12 +24,13 @@ report_worst_slack -min
 report_tns
 
 # Transitions and hold on routed parasitics
+# The slew margin aims at the ECO revision's 110 ps limit.
 # Setup repair here re-routes every net it touches and ran for over five
 # minutes without finishing a pass, so setup is repaired after the tree only.
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 30
+repair_timing -hold -hold_margin 20 -setup_margin 0 -max_buffer_percent 30
 set_dont_use $delay_cells
 global_route -start_incremental
 detailed_placement

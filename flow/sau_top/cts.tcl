@@ -16,7 +16,7 @@ set views {ss build/sau_top/sau_head_ss.lib ff build/sau_top/sau_head_ff.lib}
 # flops.
 set_wire_rc -clock -layer M6
 configure_cts_characterization -max_slew 60
-set cts_args {-sink_clustering_enable -sink_clustering_max_diameter 50 -repair_clock_nets -root_buf BUFx24_ASAP7_75t_R
+set cts_args {-sink_clustering_enable -sink_clustering_max_diameter 50 -distance_between_buffers 100 -root_buf BUFx24_ASAP7_75t_R
               -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}}
 
 # A view taken from a partition without its own tree gives the delay of an
@@ -27,28 +27,40 @@ if {!([info exists ::env(HEAD_TREE)] && $::env(HEAD_TREE))} {
 }
 clock_tree_synthesis {*}$cts_args
 
-# Clock feed
-# The clock pins sit on the west edge, 280 um from the tree's root, and the
-# tree's own net repair fills that gap with small buffers, 400 ps of them at
-# SS. They are sized up to the strongest buffer that shares their pins.
+# Delay chains
+# The builder spreads each delay chain between two places 330 um apart, so a
+# chain crossed the die four times. Its buffers are gathered beside its load,
+# which leaves one long wire for the net repair below.
 set block [ord::get_db_block]
-foreach port {clk hclk} {
-  set net [[$block findBTerm $port] getNet]
-  while {1} {
-    set next ""
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] && ![string match clkbuf* [$inst getName]]} {
-        set next $inst
-      }
+source flow/sau_top/delay_chains.tcl
+gather_delay_chains
+
+# Long clock wires
+# The builder's own net repair left 250 to 400 um between buffers on the feed,
+# about 185 ps a segment at SS on global-route parasitics. At 120 um the wire's
+# share of each segment is small. Repeaters on clock wires are then sized up to
+# the strongest buffer that shares their pins.
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 120
+foreach inst [$block getInsts] {
+  if {[regexp {^(wire|max_length|load_slew)} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+      replace_cell [$inst getName] BUFx16f_ASAP7_75t_R
     }
-    if {$next eq "" || [llength [$net getITerms]] > 2} {
-      break
-    }
-    replace_cell [$next getName] BUFx16f_ASAP7_75t_R
-    set net [[$next findITerm Y] getNet]
   }
 }
+
+# Gated branches
+# The builder puts the output stages' clock gates on the partitions' macro tree
+# and gives them a delay chain as long as the registers' own, so the gated
+# registers came out 450 ps behind the ungated ones at SS. Each chain keeps only
+# the buffers that its sinks need to meet the partitions' registers, which are
+# the pin arrival plus the view's insertion.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+trim_delay_chains ss [dict get $views ss]
+
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 

@@ -12,12 +12,13 @@ set views {ss build/sau_top/sau_head_ss.lib ff build/sau_top/sau_head_ff.lib}
 file mkdir build/sau_top/reports
 
 # Layers
-# Signals stay on M2 to M7, and M8 and M9 carry only the supply mesh. Left on
-# M2 and M3, the long clock and signal wires across the die read seconds of
-# delay, so the router weighs resistance. Clock nets keep to M6 and M7, which
-# have the least resistance below the mesh, because at a top mean of 2 ns on
-# M4 and M5 the derates alone cost 200 ps at SS.
-set_routing_layers -signal M2-M7 -clock M6-M7
+# Signals stay on M2 to M7. Left on M2 and M3, the long clock and signal wires
+# across the die read seconds of delay, so the router weighs resistance. Clock
+# nets use M6 to M8. The partitions own M1 to M6, so horizontal M6 exists only
+# in the bands, where the buses leave little room, and the router sent the
+# clock feed up and down over the partitions on M7 (93 um of pins, 340 um of
+# wire). M8 crosses the partitions between the supply straps.
+set_routing_layers -signal M2-M7 -clock M6-M8
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # Route
@@ -35,10 +36,21 @@ detailed_placement
 global_route -end_incremental -resistance_aware -congestion_report_file build/sau_top/reports/5_congestion_design.rpt
 
 # Timing
-# Setup repair on these parasitics only swapped thresholds (1,367 cells) and
-# left the worst slack as it was, because the failing paths come from the
-# clock tree's latency, and hold repair ran over ten minutes without finishing
-# its first iteration. Both are left to the tree stage.
+# With the clock on M6 to M8, the tree's latency at this stage stays within
+# 30 ps of the estimate the tree stage repaired against, so only tens of
+# endpoints are left. Hold is repaired with test_mode free, as at the tree
+# stage, and the HB delay cells are freed for that step only.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 100
+unset_case_analysis [get_ports test_mode]
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use [get_lib_cells [lmap cell $delay_cells {format */%s $cell}]]
+repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 10
+set_dont_use [get_lib_cells [lmap cell $delay_cells {format */%s $cell}]]
+set_case_analysis 0 [get_ports test_mode]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -resistance_aware -congestion_report_file build/sau_top/reports/5_congestion_timing.rpt
 estimate_parasitics -global_routing
 
 # Fill

@@ -1,0 +1,27 @@
+// Zero-delay models of the top's plain flops, after their Liberty functions
+
+// Synchronizer first stages
+module DFFHQNx1_ASAP7_75t_R (QN, D, CLK);
+  output reg QN;
+  input D, CLK;
+
+  always @(posedge CLK) begin
+    QN <= !D;
+  end
+endmodule
+
+// Reset synchronizer, where set wins over reset as in the Liberty function
+module DFFASRHQNx1_ASAP7_75t_R (QN, D, RESETN, SETN, CLK);
+  output reg QN;
+  input D, RESETN, SETN, CLK;
+
+  always @(posedge CLK or negedge RESETN or negedge SETN) begin
+    if (!SETN) begin
+      QN <= 1'b0;
+    end else if (!RESETN) begin
+      QN <= 1'b1;
+    end else begin
+      QN <= !D;
+    end
+  end
+endmodule
