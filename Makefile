@@ -53,7 +53,7 @@ $(HEAD_STAMPS)/global_route.hash: FORCE
 $(HEAD_STAMPS)/detail_route.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_head/detail_route.tcl $(HEAD_BACK)
 $(HEAD_STAMPS)/eco.hash: FORCE
-	@flow/stamp.sh $@ flow/sau_head/eco.tcl flow/vt_swap.tcl $(HEAD_BACK)
+	@flow/stamp.sh $@ flow/sau_head/eco_extract.tcl flow/sau_head/eco.tcl flow/vt_swap.tcl $(HEAD_BACK)
 $(HEAD_STAMPS)/final.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_head/final.tcl $(HEAD_BACK) constraints/sau_head_shift.sdc
 $(HEAD_STAMPS)/views.hash: FORCE
@@ -126,6 +126,7 @@ route-head: $(HEAD)/5_route.odb
 
 # Repair on the routed layout
 $(HEAD)/5_eco.odb: $(HEAD)/5_route.odb $(HEAD_STAMPS)/eco.hash
+	$(OPENROAD) flow/sau_head/eco_extract.tcl > $(HEAD)/logs/5_eco_extract.log 2>&1
 	$(OPENROAD) flow/sau_head/eco.tcl > $(HEAD)/logs/5_eco.log 2>&1
 
 eco-head: $(HEAD)/5_eco.odb

@@ -13,3 +13,19 @@ measure:
 	openroad -exit -no_init -no_splash flow/measure/slvt_share.tcl
 	openroad -exit -no_init -no_splash flow/measure/hold_buffer_share.tcl
 	openroad -exit -no_init -no_splash flow/measure/top_channel_width.tcl
+
+# Flat timing across the partitions, every corner and mode
+.PHONY: flat-timing ir-sum
+flat-timing:
+	flow/flat/run.sh
+
+# Partition and top static drop added per net, from each level's signoff ir folder
+HEAD_IR ?= build/signoff/sau_head/ir
+TOP_IR ?= build/signoff/sau_top/ir
+ir-sum:
+	python3 flow/flat/ir_sum.py --head $(HEAD_IR) --top $(TOP_IR)
+
+# Scan shift simulation through every chain of the top, its partitions included
+.PHONY: scan-shift-top
+scan-shift-top:
+	tests/scan_shift_top/run.sh

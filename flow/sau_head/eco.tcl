@@ -5,15 +5,9 @@ source flow/asap7_corners.tcl
 read_db build/sau_head/5_route.odb
 source flow/asap7_settings.tcl
 
-# Extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-file mkdir build/sau_head/eco
+# Extracted parasitics, from a session of their own
 foreach corner $corners {
-  write_spef build/sau_head/eco/$corner.spef
-}
-foreach corner $corners {
-  read_spef -corner $corner build/sau_head/eco/$corner.spef
+  read_spef -corner $corner build/sau_head/eco/route.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/sau_head_func.sdc

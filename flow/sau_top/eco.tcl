@@ -6,10 +6,7 @@ read_liberty -corner ff build/sau_top/sau_head_ff.lib
 read_db build/sau_top/5_route.odb
 source flow/sau_top/settings.tcl
 
-# Extracted parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-file mkdir build/sau_top/eco
-write_spef build/sau_top/eco/route.spef
+# Extracted parasitics, from a session of their own
 read_spef -corner ss build/sau_top/eco/route.spef
 read_spef -corner ff build/sau_top/eco/route.spef
 set ::clock_tree_built 1

@@ -68,7 +68,7 @@ $(TOP_STAMPS)/groute.hash: FORCE
 $(TOP_STAMPS)/route.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_top/detail_route.tcl
 $(TOP_STAMPS)/eco.hash: FORCE
-	@flow/stamp.sh $@ flow/sau_top/eco.tcl flow/vt_swap.tcl $(TOP_LATE)
+	@flow/stamp.sh $@ flow/sau_top/eco_extract.tcl flow/sau_top/eco.tcl flow/vt_swap.tcl $(TOP_LATE)
 $(TOP_STAMPS)/final.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_top/final.tcl $(TOP_LATE)
 $(TOP_STAMPS)/gds.hash: FORCE
@@ -158,6 +158,8 @@ route-top: $(TOP)/5_route.odb
 
 # Setup repair on the routed layout
 $(TOP)/5_eco.odb: $(TOP)/5_route.odb $(TOP_STAMPS)/eco.hash
+	$(TOP_OPENROAD) flow/sau_top/eco_extract.tcl > $(TOP)/logs/5_eco_extract.log 2>&1 \
+	  || (tail -20 $(TOP)/logs/5_eco_extract.log; exit 1)
 	$(TOP_OPENROAD) flow/sau_top/eco.tcl > $(TOP)/logs/5_eco.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/5_eco.log; exit 1)
 
