@@ -183,18 +183,23 @@ module out_assembly (
 
   always_ff @(posedge output_clk) begin
     out_data <= next_beat.data;
-    out_weight <= next_beat.weight;
     out_row <= next_beat.row;
-    out_scale <= next_beat.scale;
   end
 
+  // Weight and scale leave reset known too. Their top bits are zero by
+  // construction (both are at most 1.0), and synthesis keeps them as
+  // constants, which an unreset register would contradict before its first load.
   always_ff @(posedge output_clk) begin
     if (!rst_n) begin
+      out_weight <= '0;
+      out_scale <= '0;
       out_half <= 1'b0;
       out_first <= 1'b0;
       out_last <= 1'b0;
       out_row_last <= 1'b0;
     end else begin
+      out_weight <= next_beat.weight;
+      out_scale <= next_beat.scale;
       out_half <= next_beat.half;
       out_first <= next_beat.first;
       out_last <= next_beat.last;
