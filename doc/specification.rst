@@ -434,7 +434,9 @@ Resets
      - synchronous to ``hclk``, used directly
 
 All flip-flops outside the reset synchronizers reset synchronously. The reset
-synchronizers are bypassed while ``test_mode`` is high.
+synchronizers are bypassed while ``test_mode`` is high. The partition's output
+register resets its flags, weight and scale, so everything that leaves a
+partition after reset is known except the half-row data.
 
 ``rst_n`` alone
   The whole core domain returns to idle: tiles, queued reads and output beats
@@ -994,6 +996,16 @@ stable by ``BUSY``. Each crossing path is bounded by the period of the
 receiving clock, ignoring clock latency, and has no hold check, because its
 exact arrival does not change the outcome. Signals to the far partitions are
 pipelined, never multicycle.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 079f185. From there on, an RTL change needs a
+reason from a report, a review or a failing test, and its commit message gives
+that reason. The last change before the freeze reset the partition's output
+weight and scale, which the sign-off's comparison of the routed partition with
+the RTL called for. The routed runs h5 and t5 were made on the RTL just before
+that change.
 
 Revision B0
 ===========

@@ -92,3 +92,44 @@ routing.
      - not run
      - 4,080 plus hold buffers
      - sau_top placement, clock tree and global route
+   * - t4
+     - sau_top, five variants
+     - global route
+     - -52.0 (e)
+     -
+     - +5.5 (e)
+     - 0
+     - not run
+     - 4,736 own cells plus hold buffers
+     - sau_top clock tree, route and sign-off
+   * - h5
+     - sau_head, K = 24
+     - routed, threshold swap, GDS, sign-off
+     - -28.5
+     - -99.3
+     - +7.6 (FF)
+     - 0
+     - 4
+     - 6,818
+     - sau_head repair, route and sign-off
+   * - t5
+     - sau_top
+     - routed, threshold swap, GDS, sign-off
+     - +25.4
+     - 0
+     - -4.5 (FF)
+     - 0
+     - 0 router, 17 deck (M8)
+     - 4,736
+     - sau_top clock tree, route and sign-off
+   * - t6
+     - sau_top
+     - global route, stopped
+     - -290.5 before repair
+     -
+     - -203.4
+     -
+     - not run
+     -
+     - sau_top clock tree, route and sign-off
+
