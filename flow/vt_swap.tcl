@@ -28,7 +28,7 @@ proc swap_thresholds {corner margin rounds} {
       replace_cell $name $master
     }
     set swapped [expr {$swapped + [dict size $candidates]}]
-    set worst [get_property [lindex [find_timing_paths -path_delay max -corner $corner] 0] slack]
+    set worst [get_property [lindex [find_timing_paths -path_delay max -corner $corner -sort_by_slack] 0] slack]
     puts [format "Round %d: %d cells to LVT, worst setup %.1f ps" $round [dict size $candidates] $worst]
   }
   puts "Threshold swap: $swapped cells"

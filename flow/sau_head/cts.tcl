@@ -198,4 +198,5 @@ puts [format "Register clock arrival at SS: %d pins, min %.1f, 5%% %.1f, mean %.
 report_worst_slack -max
 report_worst_slack -min
 
+name_port_nets
 write_db build/sau_head/4_cts_tree.odb

@@ -40,4 +40,5 @@ report_tns
 report_clock_skew -setup
 report_design_area
 
+name_port_nets
 write_db build/sau_head/4_cts.odb

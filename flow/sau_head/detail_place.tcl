@@ -19,4 +19,5 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+name_port_nets
 write_db build/sau_head/3_place.odb

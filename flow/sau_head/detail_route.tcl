@@ -15,4 +15,5 @@ detailed_route \
   -verbose 1
 check_antennas
 
+name_port_nets
 write_db build/sau_head/5_route.odb

@@ -29,4 +29,5 @@ foreach corner $corners {
 }
 report_check_types -max_slew -max_capacitance -violators -digits 1
 
+name_port_nets
 write_db build/sau_head/5_eco.odb

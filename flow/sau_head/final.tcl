@@ -18,6 +18,7 @@ global_connect
 
 # Database, DEF and netlist
 # Both are written ahead of extraction, which drops the router's patches.
+name_port_nets
 write_db build/sau_head/6_final.odb
 write_def build/sau_head/6_final.def
 file mkdir build/sau_head/views

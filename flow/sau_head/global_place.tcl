@@ -37,4 +37,5 @@ repair_timing -setup -skip_last_gasp -max_passes 200
 report_worst_slack -max
 report_tns
 
+name_port_nets
 write_db build/sau_head/3_gpl.odb

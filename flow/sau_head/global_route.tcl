@@ -24,11 +24,13 @@ report_worst_slack -min
 report_tns
 
 # Transitions and hold on routed parasitics
-# The slew margin aims at the ECO revision's 110 ps limit.
+# Plain repair_design: with a 30% slew margin here (run h5) it added 4,863
+# buffers and took setup from -123.6 to -300.0 ps at SS. The ECO revision's
+# 110 ps transition limit is met on the routed layout instead.
 # Setup repair here re-routes every net it touches and ran for over five
 # minutes without finishing a pass, so setup is repaired after the tree only.
 set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-repair_design -slew_margin 30 -cap_margin 20
+repair_design
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 20 -setup_margin 0 -max_buffer_percent 30
 set_dont_use $delay_cells
@@ -47,4 +49,5 @@ report_worst_slack -min
 report_tns
 report_design_area
 
+name_port_nets
 write_db build/sau_head/5_grt.odb

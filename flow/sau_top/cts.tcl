@@ -101,4 +101,5 @@ foreach corner {ss ff} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
+name_port_nets
 write_db build/sau_top/4_cts.odb

@@ -52,4 +52,5 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+name_port_nets
 write_db build/sau_top/3_detail.odb

@@ -26,4 +26,5 @@ report_tns -digits 1
 report_checks -path_delay max -corner ss -format end -group_path_count 5
 report_checks -path_delay min -corner ff -format end -group_path_count 5
 
+name_port_nets
 write_db build/sau_top/5_eco.odb

@@ -18,6 +18,7 @@ check_antennas
 # Final views
 # The DEF and the database are written before extraction, which drops the
 # router's patches.
+name_port_nets
 write_db build/sau_top/6_final.odb
 write_def build/sau_top/6_final.def
 write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} build/sau_top/6_final.v

@@ -171,4 +171,5 @@ for {set bit 0} {$bit < 36} {incr bit} {
 }
 global_connect
 
+name_port_nets
 write_db build/sau_top/3_global.odb

@@ -78,4 +78,5 @@ foreach corner {ss ff} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
+name_port_nets
 write_db build/sau_top/5_groute.odb
