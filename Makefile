@@ -187,10 +187,18 @@ include flow/checks.mk
 # The partition's run comes first, because the top's levels check reads it.
 # A run whose failures all stand in signoff/pending ends OPEN with exit 0.
 .PHONY: signoff
-signoff: final-head views-head final-top
-	signoff run signoff/sau_head.toml -j 8
-	signoff run signoff/sau_top.toml -j 8
-	$(MAKE) measure flat-timing ir-sum scan-shift scan-shift-top reset-xcheck
+# Both levels' runs and the project's own scripts all run; the target fails at
+# the end if any of them failed. Each run writes its figures to runs/signoff.csv.
+# The top is made in a make of its own, since its abstract rule reads which
+# partition views exist when the makefile is read.
+signoff:
+	$(MAKE) final-head views-head
+	$(MAKE) final-top
+	status=0; \
+	signoff run signoff/sau_head.toml -j 8 --record || status=1; \
+	signoff run signoff/sau_top.toml -j 8 --record || status=1; \
+	$(MAKE) -k measure flat-timing ir-sum scan-shift scan-shift-top reset-xcheck || status=1; \
+	exit $$status
 
 # Landing checks, run by .ci/run
 .PHONY: ci

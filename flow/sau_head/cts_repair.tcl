@@ -19,7 +19,10 @@ report_tns
 # Transitions and setup
 # Global-route parasitics read 96 ps worse at SS than these estimates, and
 # extraction 70 ps worse, so setup is repaired here with 60 ps to spare.
-repair_design
+# Transitions get a 25% margin here, where setup repair still follows: in run
+# h5 the routed layout had 51 pins over 150 ps (an AND3x1 driving 25 flops at
+# 368 ps), though the flow's limit is 100 ps.
+repair_design -slew_margin 25 -cap_margin 20
 repair_timing -setup -setup_margin 60 -repair_tns 100 -max_passes 200 -verbose
 
 # Hold at SS and FF
