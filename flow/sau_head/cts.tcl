@@ -188,6 +188,168 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set taps $next
 }
 
+# Port registers
+# The specification holds the registers on port paths within 5% of the period
+# (55.6 ps) of their mean clock arrival at every corner, so that the top's port
+# budgets hold for each of them. The tree above spread them from 447 to 605 ps
+# at SS (run h5, 568 registers), and routing moved them further. They are the
+# registers at the ends of paths from the data inputs and the starts of paths
+# to the outputs; clock gates and macros are left out. A group of late
+# registers on one clock net has the buffer that drives the net moved to an
+# earlier net of its own branch (free, or behind the same clock gate), within
+# 40 um, by as much as the group is late; a group of early ones gets a BUFx2
+# ahead of it. Three passes.
+proc port_register_clock_pins {} {
+  # The clock and the test inputs are left out: the functional mode holds
+  # scan_en and test_mode, and the scan inputs feed only the chains.
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name ni {clk scan_en test_mode} && ![string match scan_in* $name]} {
+      lappend inputs $port
+    }
+  }
+  set names [dict create]
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]} {
+      dict set names [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path startpoint]
+    if {![get_property $pin is_port]} {
+      dict set names [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  set pins {}
+  foreach name [dict keys $names] {
+    set cell [get_cells $name]
+    if {[string match ICG* [get_property $cell ref_name]] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      continue
+    }
+    set pin [get_pins -quiet $name/CLK]
+    if {$pin ne ""} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc iterm_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Clock tree nets with their branch, arrival and driver location. The taps and
+# delay buffers of this step are left out, so taps never stack.
+proc clock_tree_nets {} {
+  set nets {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ BUF* || ref_name =~ ICG*"] {
+    set output [get_pins -of_objects $cell -filter direction==output]
+    set net [[sta::sta_to_db_pin $output] getNet]
+    set inst [sta::sta_to_db_inst $cell]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [string match *port_* [$net getName]]} {
+      continue
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set branch [$inst getName]
+    } else {
+      set branch [clock_branch [$inst findITerm A]]
+    }
+    lappend nets [list $net $branch [get_property $output arrival_max_rise] {*}[$inst getLocation]]
+  }
+  return $nets
+}
+
+set port_window 20.0
+set port_pins [port_register_clock_pins]
+set port_taps 0
+set port_delays 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set arrivals [dict create]
+  foreach pin $port_pins {
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  set values [dict values $arrivals]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  puts [format "Pass %d: %d port registers, clock arrival at SS min %.1f, mean %.1f, max %.1f ps" $pass \
+    [llength $values] [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+  # Late and early groups by clock net
+  set late [dict create]
+  set early [dict create]
+  dict for {name arrival} $arrivals {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [$iterm getNet]
+    if {$arrival > $mean + $port_window} {
+      dict lappend late $net $iterm
+    } elseif {$arrival < $mean - $port_window} {
+      dict lappend early $net $iterm
+    }
+  }
+  dict for {net iterms} $early {
+    set loads [lmap iterm $iterms {iterm_pin $iterm}]
+    insert_buffer -net [get_nets [$net getName]] -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name port_delay -net_name port_delay_net
+    puts [format "  delay %d: %d registers on %s, earliest %.1f ps" $port_delays [llength $iterms] [$net getName] \
+      [tcl::mathfunc::min {*}[lmap iterm $iterms {dict get $arrivals [get_full_name [iterm_pin $iterm]]}]]]
+    incr port_delays
+  }
+  estimate_parasitics -placement
+  set tree_nets [clock_tree_nets]
+  dict for {net iterms} $late {
+    # The buffer that drives the group's net moves to an earlier net of its
+    # own branch, so the whole net comes earlier by the difference.
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set input [$driver findITerm A]
+    set input_net [$input getNet]
+    set input_arrival [get_property [iterm_pin $input] arrival_max_rise]
+    set group [lmap iterm $iterms {dict get $arrivals [get_full_name [iterm_pin $iterm]]}]
+    set shift [expr {[tcl::mathop::+ {*}$group] / [llength $group] - $mean}]
+    set target [expr {$input_arrival - $shift}]
+    set branch [clock_branch $input]
+    lassign [$driver getLocation] x y
+    set best ""
+    foreach candidate $tree_nets {
+      lassign $candidate candidate_net candidate_branch arrival net_x net_y
+      if {$candidate_net eq $net || $candidate_net eq $input_net || $candidate_branch ne $branch
+          || $arrival >= $input_arrival} {
+        continue
+      }
+      set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+      set cost [expr {abs($arrival - $target) + 0.2 * $distance}]
+      if {$distance < 40 && ($best eq "" || $cost < $best_cost)} {
+        set best $candidate_net
+        set best_cost $cost
+        set best_arrival $arrival
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    $input disconnect
+    $input connect $best
+    puts [format "  move %d: %s driving %d port registers at %.1f ps mean, input from %.1f ps to %s at %.1f ps, %.1f um away" \
+      $port_taps [$driver getName] [llength $iterms] [expr {$shift + $mean}] $input_arrival [$best getName] $best_arrival $best_distance]
+    incr port_taps
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+set values [lmap pin $port_pins {get_property $pin arrival_max_rise}]
+set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+puts [format "Port registers after %d moved buffers and %d delay buffers: min %.1f, mean %.1f, max %.1f ps at SS" \
+  $port_taps $port_delays [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+
 # Register clock arrivals at SS
 set arrivals [lmap pin [all_registers -clock_pins -edge_triggered] {get_property $pin arrival_max_rise}]
 set arrivals [lsort -real $arrivals]

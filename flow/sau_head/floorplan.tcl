@@ -67,7 +67,11 @@ set rowstate [$db findMaster fakeram7_128x64]
 set rowstate_width [expr {[$rowstate getWidth] / double($dbu)}]
 set rowstate_height [expr {[$rowstate getHeight] / double($dbu)}]
 set macro_area [expr {8 * [master_area $bank] + [master_area $rowstate]}]
-set middle_height [expr {2 * $bank_height}]
+# The two bank rows stand a gap apart: abutting, the upper bank's lowest
+# read-data pin lay 24 nm above the lower bank's edge, and the router's M4 wire
+# to it broke spacing to that bank in every run (h4, h5).
+set bank_gap 0.54
+set middle_height [expr {2 * $bank_height + $bank_gap}]
 
 # Outline
 # Utilization is cell area over core area less macros, 56%. Keep-outs beside
@@ -79,7 +83,7 @@ set halo 0.54
 set site_width 0.054
 set row_height 0.27
 set free_area [expr {$cell_area / $utilization}]
-set keepout [expr {$halo * (4 * $middle_height + 8 * $bank_width + $rowstate_width + $rowstate_height)}]
+set keepout [expr {$halo * (4 * $middle_height + 8 * $bank_width + $rowstate_width + $rowstate_height) + 4 * $bank_width * $bank_gap}]
 set density [expr {($cell_area + $hold_reserve) / ($free_area - $keepout)}]
 
 set channel_rows [expr {($cells(channel) + $reserve(channel)) / $density / (2 * $middle_height)}]
@@ -106,6 +110,7 @@ odb::dbDoubleProperty_create $block channel_width $channel_width
 odb::dbDoubleProperty_create $block south_height $south_height
 odb::dbDoubleProperty_create $block north_height $north_height
 odb::dbDoubleProperty_create $block halo $halo
+odb::dbDoubleProperty_create $block bank_gap $bank_gap
 
 puts [format "Cell area: north %.0f, channels %.0f, south %.0f, total %.0f um2 (hold reserve %.0f)" \
   $cells(north) $cells(channel) $cells(south) $cell_area $hold_reserve]

@@ -13,9 +13,10 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 set channel_width [[odb::dbDoubleProperty_find $block channel_width] getValue]
 set south_height [[odb::dbDoubleProperty_find $block south_height] getValue]
 set halo [[odb::dbDoubleProperty_find $block halo] getValue]
+set bank_gap [[odb::dbDoubleProperty_find $block bank_gap] getValue]
 
 # Value banks
-# Two rows of four columns. Banks 0-3 face each other across channel A and banks
+# Two rows of four columns, a gap apart. Banks 0-3 face each other across channel A and banks
 # 4-7 across channel B, with their pins (all on the left edge in R0) turned into
 # the channel. Columns 1 and 2 stand back to back in the centre, and columns 0
 # and 3 sit flush with the core edge so that no short rows are left beside them.
@@ -38,7 +39,7 @@ foreach inst [$block getInsts] {
   regexp {g_bank\D*(\d)} [$inst getName] -> bank
   set column [lindex $bank_column $bank]
   set x [lindex $column_left $column]
-  set y [expr {$core_bottom + $south_height + [lindex $bank_row $bank] * $bank_height}]
+  set y [expr {$core_bottom + $south_height + [lindex $bank_row $bank] * ($bank_height + $bank_gap)}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex $column_orient $column]
 }
 

@@ -24,7 +24,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Macro grid
 # The banks' and the row-state macro's supply pins are horizontal M4 strips over
 # their whole width. The M5 straps cross them, so vias at every crossing join them.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_128x64} -halo {0.54 0.54 0.54 0.54}
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_128x64} -halo {0.27 0.27 0.27 0.27}
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen

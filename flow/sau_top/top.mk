@@ -63,6 +63,8 @@ $(TOP_STAMPS)/report.hash: FORCE
 $(TOP_STAMPS)/cts.hash: FORCE
 	@echo $(HEAD_TREE) > $(TOP_STAMPS)/head_tree.txt
 	@flow/stamp.sh $@ flow/sau_top/cts.tcl $(TOP_LATE) $(TOP_STAMPS)/head_tree.txt
+$(TOP_STAMPS)/cts_shift.hash: FORCE
+	@flow/stamp.sh $@ flow/sau_top/cts_shift.tcl constraints/sau_top_shift.sdc $(TOP_LATE)
 $(TOP_STAMPS)/groute.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_top/global_route.tcl $(TOP_LATE)
 $(TOP_STAMPS)/route.hash: FORCE
@@ -144,10 +146,14 @@ $(TOP)/4_cts.odb: $(TOP)/3_detail.odb $(TOP_STAMPS)/cts.hash
 	HEAD_TREE=$(HEAD_TREE) $(TOP_OPENROAD) flow/sau_top/cts.tcl > $(TOP)/logs/4_cts.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/4_cts.log; exit 1)
 
-cts-top: $(TOP)/4_cts.odb
+$(TOP)/4_cts_shift.odb: $(TOP)/4_cts.odb $(TOP_STAMPS)/cts_shift.hash
+	$(TOP_OPENROAD) flow/sau_top/cts_shift.tcl > $(TOP)/logs/4_cts_shift.log 2>&1 \
+	  || (tail -20 $(TOP)/logs/4_cts_shift.log; exit 1)
+
+cts-top: $(TOP)/4_cts_shift.odb
 
 # Routing
-$(TOP)/5_groute.odb: $(TOP)/4_cts.odb $(TOP_STAMPS)/groute.hash
+$(TOP)/5_groute.odb: $(TOP)/4_cts_shift.odb $(TOP_STAMPS)/groute.hash
 	$(TOP_OPENROAD) flow/sau_top/global_route.tcl > $(TOP)/logs/5_groute.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/5_groute.log; exit 1)
 $(TOP)/5_route.odb: $(TOP)/5_groute.odb $(TOP_STAMPS)/route.hash
