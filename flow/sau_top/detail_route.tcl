@@ -18,5 +18,4 @@ detailed_route \
 # ASAP7's technology LEF has no antenna rules, so this check only confirms that.
 check_antennas -report_file build/sau_top/reports/5_antennas.rpt
 
-name_port_nets
 write_db build/sau_top/5_route.odb
