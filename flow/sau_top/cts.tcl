@@ -73,6 +73,17 @@ report_partition_clocks $views
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# Port registers
+# In run t5 the output stages' spare registers, behind their own clock gates,
+# came 172 ps after the mean of the top's 3,208 registers on clk port paths at
+# SS. flow/port_balance.tcl brings each group to within 20 ps of that mean;
+# clock nets stand further apart here than in a partition, so a moved buffer
+# may reach 120 um.
+source flow/port_balance.tcl
+balance_port_registers clk {clk hclk scan_en test_mode scan_in*} 20.0 3 120
+estimate_parasitics -placement
+report_partition_clocks $views
+
 # Repair
 # The slew margin aims at the ECO revision's 110 ps limit.
 repair_design -slew_margin 27 -cap_margin 20
