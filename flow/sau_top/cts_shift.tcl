@@ -12,6 +12,10 @@ read_liberty -corner ss build/sau_top/sau_head_ss.lib
 read_liberty -corner ff build/sau_top/sau_head_ff.lib
 read_db build/sau_top/4_cts.odb
 source flow/sau_top/settings.tcl
+# Clock wires as the tree stage estimates them. Without this the platform's
+# 51 ohm/um put the clock 500 ps late at the registers, and the first run of
+# this stage (t8) put 1,796 hold buffers on input paths that did not need them.
+set_wire_rc -clock -layer M6
 set ::clock_tree_built 1
 read_sdc constraints/sau_top_shift.sdc
 estimate_parasitics -placement
