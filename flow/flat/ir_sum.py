@@ -85,8 +85,17 @@ def read_log(path, net):
     return {
         "supply": number(report["Supply voltage"], path),
         "drop": number(report["Worstcase IR drop"], path),
+        "drop_step": last_digit(report["Worstcase IR drop"]),
         "percent": number(report["Percentage drop"], path),
+        "percent_step": last_digit(report["Percentage drop"]),
     }
+
+
+def last_digit(text):
+    """The value of one unit in the last printed digit of a number such as 1.59e-02."""
+    mantissa, _, exponent = text.lower().partition("e")
+    decimals = len(mantissa.partition(".")[2])
+    return 10.0 ** (int(exponent or 0) - decimals)
 
 
 def read_level(folder):
@@ -96,8 +105,11 @@ def read_level(folder):
         raise Unreadable(f"{folder}: VDD supply of {nominal} V")
     for net, result in results.items():
         # The tool gives each net's drop as a share of the power net's supply.
+        # The log prints both figures rounded, the drop to three digits, so
+        # they agree within half a unit of each one's last digit.
         percent = 100 * result["drop"] / nominal
-        if abs(percent - result["percent"]) > 0.006:
+        allowed = 100 * result["drop_step"] / 2 / nominal + result["percent_step"] / 2 + 1e-9
+        if abs(percent - result["percent"]) > allowed:
             raise Unreadable(f"{folder}/{net}.log: drop {result['drop']} V is {percent:.3f}%, "
                              f"but the log says {result['percent']}%")
         result["share_of_supply"] = percent
