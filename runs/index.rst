@@ -132,4 +132,43 @@ routing.
      - not run
      -
      - sau_top clock tree, route and sign-off
-
+   * - h6
+     - sau_head, K = 24
+     - routed, threshold swap, GDS (make signoff)
+     - +16.4
+     - 0
+     - +15.7
+     - 0
+     - 4
+     - 18,279 design area with macros
+     - make signoff from a clean checkout
+   * - t7
+     - sau_top
+     - detailed route, stopped
+     - -21.5 at global route
+     -
+     - +15.0 at global route
+     - 0
+     - 0 router
+     -
+     - make signoff from a clean checkout
+   * - h7
+     - sau_head, K = 24
+     - routed, threshold swap, GDS, sign-off (make signoff)
+     - +15.3
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0
+     - 6,655
+     - make signoff from a clean checkout
+   * - t8
+     - sau_top
+     - routed, threshold swap, GDS, sign-off (make signoff)
+     - +13.8
+     - 0
+     - -54.3 (shift, SS)
+     - 0
+     - 0 router, 8 deck (M8)
+     - 4,678
+     - make signoff from a clean checkout

@@ -1,0 +1,212 @@
+=========================================
+make signoff from a clean checkout
+=========================================
+
+``make signoff`` builds both levels from the committed files to GDS, runs
+``signoff run`` with ``--record`` on each level and then the project's own
+checks (``measure``, ``flat-timing``, ``ir-sum``, ``scan-shift``,
+``scan-shift-top``, ``reset-xcheck``). Each run below started in a fresh clone
+of the repository with an empty ``build/`` folder, on the 15-core machine,
+openroad pinned at 8 threads for the partition and 4 for the top (8 in the
+top's detailed route).
+
+Changes since runs h5 and t5
+----------------------------
+
+Run h6 and t7 (commit bd7a3b8) carry:
+
+* The RTL change at the freeze (commit 079f185): the partition resets its
+  output weight and scale with the output flags.
+* Port nets keep the port's name before each database is written. A buffer
+  that repair put ahead of an output port had left the old net named like the
+  port, so a netlist written from the placed partition shorted ``scan_out[1]``
+  to an internal net; the scan shift simulation failed to compile on it.
+* Plain ``repair_design`` at the partition's global route (the 30% slew margin
+  of h5 cost 176 ps of setup), and a 25% slew margin at the tree stage instead,
+  where setup repair still follows.
+
+Run h7 and t8 (commit 54fad51) add:
+
+* A port-register clock balance at the partition's tree stage: a late group of
+  registers on port paths has the buffer that drives its clock net moved to an
+  earlier net of its own branch, and an early group gets a BUFx2 ahead of it.
+* The partition's macro grid halo halved to 0.27 um. With 0.54 um the VSS rail
+  just above each macro row lost its strap vias: above bank 0 it had none for
+  17 um, which was the 0.90% VSS drop of h5.
+* The two bank rows stand 0.54 um apart. Abutting, the upper bank's lowest
+  read-data pin lay 24 nm above the lower bank, and the M4 wire to it broke
+  spacing to that bank in h4 and h5.
+* At the top, a hold repair with the shift-mode constraints after the tree
+  (``flow/sau_top/cts_shift.tcl``).
+
+Run h6 and t7
+-------------
+
+Started at 14:57 from commit bd7a3b8. The partition went through every stage:
+
+.. code-block:: text
+
+   tree and repair   setup +26.6 ps, hold +19.3 ps at placement parasitics; 3,103 slew buffers, 504 hold buffers
+   global route      0 overflow; setup -34.2 ps, hold +20.0 ps after 166 hold buffers
+   detailed route    36 min 12 s, 4 violations left (the bank read-data pins)
+   extracted         setup -19.8 ps, hold +15.8 ps
+   threshold swap    317 cells to LVT in 3 rounds: setup +16.4 ps, hold +15.7 ps
+
+The top's tree put 2,475 hold buffers in, global route ended at setup -21.5 ps
+and hold +15.0 ps with 0 overflow, and the detailed route finished in 44 min 32 s
+with 0 violations. The route session then stopped at its last line: it called
+the port-net renaming procedure, which that session had never loaded, so the
+routed database was not written and ``make signoff`` exited after 123 minutes.
+The call is gone from the top's route script (commit 3c843a8; the router adds
+no nets). h6's partition was not signed off; its figures above come from the
+flow's own reports.
+
+Run h7 and t8
+-------------
+
+Started at 15:25 from commit 54fad51, beside h6 and t7. The partition:
+
+.. code-block:: text
+
+   port balance      565 port registers from 469-679 ps to 551-649 ps at SS (24 buffers moved, 55 delay buffers)
+   tree and repair   setup -1.1 ps, hold +13.3 ps at placement parasitics; 3,052 slew buffers, 433 hold buffers
+   global route      0 overflow; setup -62.7 ps, hold +16.0 ps after 323 hold buffers
+   detailed route    44 min 44 s, 0 violations
+   extracted         setup -40.3 ps, hold +10.5 ps
+   threshold swap    286 cells to LVT in 1 round: setup +15.3 ps, hold +10.5 ps
+
+The top's detailed route had the same fault as t7's. Once the cause was known,
+the clone was moved to commit 3c843a8 and a second ``make signoff`` resumed at
+the top's detailed route, every earlier stage being up to date by content (the
+first route process was meant to be stopped then, but was not; see below). Before its sign-off step the clone was moved to commit bac990c, which
+changes only ``signoff/pending`` after the partition's sign-off below.
+
+Partition sign-off, run h7
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/sau_head.toml -j 6 --out`` (a folder of its own, no
+``--record``) took 20 min 41 s beside the top's route, and gave SIGNOFF FAIL:
+21 checks passed. rtl, routing, ir and slack failed only because their rows in
+``signoff/pending`` had nothing left to cover. Open with their rows: clocks,
+electrical, record (not a ``--record`` run).
+
+.. code-block:: text
+
+   slack       setup/func/SS +15.3 ps, hold +10.5 ps (FF); every slack item passes
+   rtl         64 random runs of 20000 cycles: no difference from the RTL
+   routing     0 router markers; drc: the kit's deck, 258 rules, 0 markers; lvs passes
+   ir          drop/VDD 0.461%, drop/VSS 0.429% (at most 0.5)
+   power       46.09 mW (TT, workload); cell area 6,655 um2, 49,110 placed cells, 38,102 after synthesis
+   clocks      port_skew/func/SS 94.8 ps (at most 55.6), 75 of 568 port registers, worst beat_data[53]
+   electrical  slew/func/SS 54 pins over 150 ps, worst 362.7 ps at u_softmax accumulate_weight[14]
+
+The 54 pins are the ``weight[14]`` and ``weight[15]`` inputs of the softmax
+weight buffer and their two AND3x1 drivers. Both nets are constant through tie
+cells into kept hierarchy, so OpenSTA in the flow propagates the constant,
+reports no transition on them and the resizer never repairs them, while the
+sign-off reads 362.7 ps. That is the work of B0's transition ECO.
+
+The port-register balance did not hold through routing: at the tree the
+registers spread 98 ps at SS (551 to 649 ps), and at sign-off 75 of 568 were
+over the 55.6 ps window.
+
+The top, run t8:
+
+.. code-block:: text
+
+   tree and repair   2,830 hold buffers; partitions within 43.0 ps of the top's mean; setup -84.7 ps, hold -0.1 ps
+   shift-mode hold   1,796 hold buffers (see below); then setup +342.0 ps, hold +15.0 ps in shift mode
+   global route      0 overflow; setup -672.5 ps before repair, then 255 buffers and 36 hold buffers: -7.0 ps, hold +11.9 ps
+   detailed route    about 48 min, 0 violations
+   extracted         setup +0.8 ps, hold +6.2 ps
+   threshold swap    65 cells to LVT: setup +15.1 ps, hold +3.6 ps; design area 178,504 um2 with the partitions
+
+The shift-mode hold session estimated clock wires with the platform's
+51 ohm/um rather than on M6 as the tree stage does, read the clock about
+500 ps late at the registers and put 1,796 hold buffers on input paths that
+did not need them. Setup repair at global route recovered what they cost. The
+session now sets the tree stage's clock wire (commit e94a6a3, not yet run).
+
+The first ``make signoff`` of this run had left its detailed-route process
+running: the command meant to stop it matched no process, so it ran beside
+the resumed route to its own failing end, both on 8 threads, and both wrote
+``build/sau_top/logs/5_route.log``. The routed database is the resumed
+route's; the log holds lines of both.
+
+A sign-off of t8's timing, clocks, electrical and routing checks alone
+(``--only``, a folder of its own, 5 min 23 s) ran beside the partition's
+sign-off in ``make signoff``:
+
+.. code-block:: text
+
+   slack       setup +13.8 ps; every removal and functional hold item passes; hold/shift -54.3 ps (SS)
+               at scan_in[32] into g_slice[0]'s output stage, 1 of 15,937 endpoints
+   routing     154 nets above M7 (the clock on M8), against 262 in t5
+   clocks      port_skew/func/SS 123.6 ps (21 of 3,208 port registers), against 171.5 ps (149) in t5;
+               clock-pin slew at TT 68.3 ps on 16 pins (limit 60)
+   electrical  2 pins over 150 ps at SS, worst 178.3 ps at the clock repeater input wire13758/A
+
+Sign-off and the project's checks in make signoff
+-------------------------------------------------
+
+The resumed ``make signoff`` ran from 17:03 to 19:00 (117 min: the top's
+detailed route, threshold swap, fill and GDS, both levels' ``signoff run
+--record``, then the project's checks). With the first invocation's 139 min
+before it (of which the last 41 min ran beside the resumed route), the run
+took about 3 h 35 min from the clean checkout. ``runs/signoff.csv`` holds
+both levels' figures from it.
+
+.. code-block:: text
+
+   sau_head  SIGNOFF OPEN: 25 checks pass; clocks and electrical open (figures as in the partition's run above)
+   sau_top   SIGNOFF OPEN: 22 checks pass; routing (154 nets above M7), drc (8 M8 spacing markers: M8.S.4 1,
+             M8.S.5 7), slack (hold/shift -54.3 ps at scan_in[32]), clocks (port skew 123.6 ps, slew 68.3 ps at TT),
+             electrical (2 pins, 178.3 ps) and levels (the partition's run is OPEN) open.
+             setup +13.8 ps; ir VDD 2.276%, VSS 2.295% (at most 2.5); power 377.45 mW; lvs passes
+   measure           SLVT 0.00% (at most 28%), hold-buffer share of the partition 5.21% (under 8%), top channels 8.396 um
+   flat-timing       FAIL, 4 of 6 runs: setup +15.3 ps (func SS); hold -58.6 ps (shift SS), -41.9 ps (shift FF),
+                     -47.4 ps (shift TT), -6.0 ps (func FF, out of the partitions); func SS and TT pass
+   ir-sum            FAIL: its own consistency test (2.271% from the printed 0.0159 V against the printed 2.28%)
+   scan-shift        PASS, the partition's 4 chains
+   scan-shift-top    PASS, 7,076 top scan flops and the 32 partition chains, each on its own top chain
+   reset-xcheck      PASS
+
+The IR sum compares each drop in volts with the log's percentage, and held
+them to 0.006 points. The log prints the drop to three digits, so 15.9 mV
+can stand for 15.95 mV, which is the 2.28% printed. The test now allows half
+a unit of each printed figure's last digit, and still fails when the printed
+percentage is moved to 2.31%. Rerun on the same reports it gives:
+
+.. code-block:: text
+
+   level       share %   VDD mV   VDD %   VSS mV   VSS %
+   sau_head       0.50     3.23   0.461     3.00   0.429
+   sau_top        2.50    15.90   2.271    16.10   2.300
+   sum            3.00    19.13   2.733    19.10   2.729
+   IR SUM PASS: both nets within 3% of 0.7 V
+
+The scan_in[32] hold miss is the same path in the top's own sign-off and in
+flat timing. It reads positive at global route in shift mode and fails only
+on the routed layout, where no hold repair runs; B0's hold ECO covers it.
+
+Trials on earlier databases
+---------------------------
+
+These were run in scratch folders on databases of h5, t5 and t6, not as
+whole runs:
+
+* Clock on M6 and M7 only (t6's tree, global route without the router's
+  resistance weighting): no GRT-0183 and 0 overflow, but setup -515.1 ps and
+  hold -369.9 ps before repair, from the clock's detours over the partitions.
+  The heap underflow is a known failure of this router's 3D maze stage with
+  resistance weighting. The clock needs a trunk planned in the channels.
+* Shift-mode hold repair on t5's global route: 2 endpoints, the reset
+  synchronizer's removal at -44.0 ps, mended by 2 buffers.
+* Port-register balance on h5's placement: 475-605 ps to 533-569 ps at SS; on
+  t7's placement at the top: 1,046-1,311 ps to 1,116-1,273 ps (now in
+  ``flow/port_balance.tcl``, not yet in a whole run at the top). Moving the
+  clock gate above a late group was tried and dropped: it moved every
+  register behind the gate.
+* Macro grid halo of 0.27 um on h5's pins database: the VSS rail above bank 0
+  gains its strap vias (14 vias where there were 2), with the same 218
+  warnings from the grid generator as before.

@@ -14,48 +14,60 @@ integration notes. The run records are in `runs/`.
 
 ## Status
 
-Not signed off. Both levels are routed to GDS, and `signoff run` has been run whole at both levels in both modes
-(runs h5 and t5). The figures below come from those runs in `runs/`, made with the flow scripts of commit 49af4a0 on
-the RTL of commit 2282a2c, and from `make ci`. The RTL is frozen at commit 079f185, whose one change (reset of the
-partition's output weight and scale) has not been through the flow yet.
+Not signed off. Both levels are routed to GDS and `make signoff` has been run from a clean checkout (runs h7 and
+t8, see `runs/make-signoff.rst`): the partition's and the top's whole `signoff run` end SIGNOFF OPEN, every miss on
+the pending list, and the target itself failed on `make flat-timing` (hold) and on `make ir-sum`, whose own
+consistency test was too tight for the drop log's rounding (fixed since; rerun on the same reports, the sum passes).
+The figures below come from that run, made with the scripts of commit 54fad51 (the top's detailed route from commit
+3c843a8, `signoff/pending` from commit bac990c) on the RTL frozen at commit 079f185, and from `make ci`. Later commits
+change the flow without a whole run yet: the port-register balance at the top (`flow/port_balance.tcl`), the
+clock-wire estimate of the top's shift-mode hold repair and the IR sum's rounding tolerance.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Tile throughput (`bench_tile_cycles`) | at most 140 cycles | 130 | bench, workload run |
 | Gather latency at the top's ports | at most 9 cycles | 7 | bench, latency run |
-| sau_head cells | about 28,000 (estimate) | 37,942 after synthesis at K = 24 | h5 |
-| sau_top own cells | about 17,000 (estimate) | 20,721 after synthesis | t5 |
-| sau_head setup at SS, routed | WNS 0 | -28.5 ps, 6 endpoints | h5 |
-| sau_head hold at FF, routed | 0 with 5 ps uncertainty | +7.6 ps | h5 |
-| sau_head transition | 150 ps | 51 pins over, worst 368 ps | h5 |
-| sau_head router markers | 0 | 4 (M4 spacing at bank pins); the kit's DRC deck and LVS pass | h5 |
-| sau_head static drop (partition share) | 0.5% | VDD 0.446%, VSS 0.900% | h5 |
-| sau_head port-register skew | 55.6 ps | 102.1 ps | h5 |
-| sau_top setup at SS, routed | WNS 0 | +25.4 ps | t5 |
-| sau_top hold | 0 | -4.5 ps (func, FF), -53.7 ps (shift, SS) | t5 |
-| sau_top clock latency at SS | balanced to the partitions | 1,035 ps mean, partitions -38 to +17 ps | t5 |
-| sau_top top routing layer | M7 | 262 clock nets on M8, 17 M8 spacing markers | t5 |
-| sau_top static drop (top share) | 2.5% | VDD 2.271%, VSS 2.286% | t5 |
-| Static drop of both levels added | at most 3% | VDD 2.717%, VSS 3.186% | `make ir-sum`, h5 and t5 |
-| Flat timing across the levels | slack 0 | setup -24.9 ps, hold -92.2 ps (shift, SS) | `make flat-timing`, h5 and t5 |
-| Scan shift through every chain | pass | pass, 36 chains at the top | `make scan-shift-top`, t5 |
-| Starting utilization of the partition | 56% | 56.1% | h3 |
-| Top channels | at most 10 um | 8.3 um | t5 |
-| SLVT share | at most 28% | 0% | h5 |
-| Hold-buffer share of partition cell area | under 8% (B0) | 4.8% | h5 |
-| Bench, coverage, mutants at both levels | pass | pass (coverage 98%, mutants 29/30 and 19/20 at sau_head) | `make ci` |
-| Full `signoff run` at both levels | SIGNOFF PASS | FAIL: sau_head 22 checks pass, rtl fails; sau_top as in `runs/` | h5, t5 |
+| sau_head cells | about 28,000 (estimate) | 38,102 after synthesis at K = 24 | h7 |
+| sau_top own cells | about 17,000 (estimate) | 20,721 after synthesis | t8 |
+| sau_head setup at SS, routed | WNS 0 | +15.3 ps | h7 |
+| sau_head hold at FF, routed | 0 with 5 ps uncertainty | +10.5 ps | h7 |
+| sau_head transition | 150 ps | 54 pins over, worst 362.7 ps (two constant nets) | h7 |
+| sau_head router and deck markers | 0 | 0 and 0; LVS passes | h7 |
+| sau_top router and deck markers | 0 | 0 router; 8 M8 spacing markers from the clock on M8; LVS passes | t8 |
+| sau_head static drop (partition share) | 0.5% | VDD 0.461%, VSS 0.429% | h7 |
+| sau_head port-register skew | 55.6 ps | 94.8 ps | h7 |
+| sau_top setup at SS, routed | WNS 0 | +13.8 ps | t8 |
+| sau_top power | none set | 377.45 mW (TT, workload; partition 46.09 mW) | t8 |
+| sau_top hold | 0 | -54.3 ps (shift, SS, one scan input); every functional and removal item passes | t8 |
+| sau_top top routing layer | M7 | 154 clock nets on M8 | t8 |
+| sau_top port-register skew | 55.6 ps | 123.6 ps | t8 |
+| sau_top clock-pin slew at TT | 60 ps | 68.3 ps on 16 pins | t8 |
+| sau_top transition | 150 ps | 2 pins over, worst 178.3 ps | t8 |
+| sau_top static drop (top share) | 2.5% | VDD 2.276%, VSS 2.295% | t8 |
+| Static drop of both levels added | at most 3% | VDD 2.733%, VSS 2.729% | `make ir-sum`, h7 and t8 |
+| Flat timing across the levels | slack 0 | setup +15.3 ps; hold -58.6 ps (shift, SS), -6.0 ps (func, FF) | `make flat-timing`, h7 and t8 |
+| sau_top clock latency at SS | balanced to the partitions | 1,059 ps mean, partitions within 43 ps at the tree | t8 |
+| Scan shift through every chain | pass | pass: the partition's 4 chains and the top's 36 | `make scan-shift`, `scan-shift-top`, h7 and t8 |
+| Four-state reset simulation | no unknown control output | pass | `make reset-xcheck`, h7 and t8 |
+| Top channels | at most 10 um | 8.4 um | t8 |
+| SLVT share | at most 28% | 0% | h7 |
+| Hold-buffer share of partition cell area | under 8% (B0) | 5.2% | h7 |
+| Starting utilization of the partition | 56% | 56.1% | h7 (`make check-head`) |
+| Bench, coverage, mutants at both levels | pass | pass (coverage 98%, mutants 29/30 and 19/20 at sau_head) | `make ci`, h7, t8 |
+| Full `signoff run` at both levels | SIGNOFF PASS | SIGNOFF OPEN at both levels: sau_head 25 checks pass, clocks and electrical open; sau_top 22 pass, routing, drc, slack, clocks, electrical and levels open | h7, t8 |
 
 Closed: specification, reference model, RTL of both levels (frozen), the self-checking bench (seven runs),
 constraints by level and mode, both levels' flows to a routed GDS with a threshold-swap repair stage on the routed
-layout, the partition's hand-off views, whole sign-off runs of both levels, flat timing, the IR-drop sum, the scan
-shift simulation of every chain, the four-state reset simulation, the SLVT, hold-buffer and channel measurements,
-and CI.
+layout, the partition's hand-off views, `make signoff` from a clean checkout with both levels' whole sign-off runs
+recorded in `runs/signoff.csv`, the flat-timing and IR-sum scripts (the sum passes at 2.73%), the scan shift simulations, the four-state reset
+simulation, the SLVT, hold-buffer and channel measurements, and CI. The partition's setup, hold, routing, DRC, LVS,
+IR drop and RTL checks pass in sign-off.
 
-Open, each with its figure in `signoff/pending`: the partition's routed setup, transition, port skew, VSS drop and
-pin-access markers; the RTL change at the freeze, which no routed run has taken through; the top's clock on M8
-above its layer limit, its hold and removal misses and its port skew; flat timing and the IR-drop sum; the
-partition's cell count above its estimate; a `make signoff` from a clean checkout; the `--record` run; revision B0.
+Open, each with its figure in `signoff/pending`: the partition's transition on two constant nets and its
+port-register skew; the top's clock on M8 above its layer limit with 8 M8 spacing markers, its shift-mode hold at
+one scan input, its port-register skew, clock-pin slew and transition; the top's levels check, which waits on a
+passing partition run; flat timing (hold in shift and at FF); the partition's cell count above its estimate;
+revision B0.
 
 ## Tools
 
@@ -71,7 +83,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD with 
 | `make synth-head`, `floorplan-head`, `pdn-head`, `scan-head`, `place-head`, `report-head` | the partition flow, stage by stage, each restarted when its inputs' content changes |
 | `make scan-enable-head`, `cts-head`, `route-head`, `eco-head`, `final-head`, `views-head` | the partition's back end: scan-enable tree, clock tree and repair, global and detailed route, the threshold swap on the routed layout, fill and GDS, and the hand-off views (LEF, Liberty per corner, netlist, SPEF, SDC) |
 | `make check-head`, `test-check-head` | floorplan and scan targets on the placed partition, and the check seen failing on a moved pin |
-| `make synth-top`, `floorplan-top`, `place-top`, `cts-top`, `route-top`, `eco-top`, `final-top` | the top flow with the partitions as blocks, to a merged GDS |
+| `make synth-top`, `floorplan-top`, `place-top`, `cts-top`, `route-top`, `eco-top`, `final-top` | the top flow with the partitions as blocks (the tree stage ends with a hold repair in shift mode), to a merged GDS |
 | `make reset-xcheck`, `scan-shift`, `scan-shift-top`, `measure` | the four-state reset simulation, the scan shift simulations of the partition and of every top chain, and the SLVT, hold-buffer and channel measurements |
 | `make flat-timing`, `ir-sum` | flat timing of the top with its eight partitions at every corner and mode, and the two levels' static drops added |
 | `make signoff` | both levels to GDS, `signoff run` at each level, then the project's own checks |
