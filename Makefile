@@ -55,7 +55,7 @@ $(HEAD_STAMPS)/detail_route.hash: FORCE
 $(HEAD_STAMPS)/eco.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_head/eco_extract.tcl flow/sau_head/eco.tcl flow/vt_swap.tcl $(HEAD_BACK)
 $(HEAD_STAMPS)/hold.hash: FORCE
-	@flow/stamp.sh $@ flow/sau_head/route_hold.tcl $(HEAD_BACK)
+	@flow/stamp.sh $@ flow/sau_head/route_hold.tcl flow/vt_swap.tcl flow/slew_repair.tcl $(HEAD_BACK)
 $(HEAD_STAMPS)/final.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_head/final.tcl $(HEAD_BACK) constraints/sau_head_shift.sdc
 $(HEAD_STAMPS)/views.hash: FORCE

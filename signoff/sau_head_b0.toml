@@ -56,6 +56,11 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[allow]]
+what = "constant_output"
+names = ["out_weight[14]", "out_weight[15]", "out_scale[31]"]
+reason = "a weight is E(x) of an x at most 0, so at most 1.0 (BF16 0x3F80), and out_scale is zero or positive, so the sign bits and the weight's top exponent bit are always 0; synthesis folds them to ties (specification, Weights and correction, Outputs of the softmax)"
+
+[[allow]]
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset synchronizer or test bypass of its own; test_mode is on its fixed port list for the top's wiring"

@@ -1,4 +1,4 @@
-# sau_head hold repair on the routed layout, with an ECO route of the touched nets
+# sau_head transition and hold repair on the routed layout, with an ECO route of the touched nets
 
 source flow/asap7_corners.tcl
 read_db build/sau_head/5_eco.odb
@@ -24,11 +24,39 @@ report_tns -digits 1
 set block [ord::get_db_block]
 set old_cells {}
 foreach inst [$block getInsts] {
-  dict set old_cells [$inst getName] 1
+  dict set old_cells [$inst getName] [[$inst getMaster] getName]
 }
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -start_incremental
+
+# Transitions
+# Global route repairs transitions on placement parasitics, so nets that the
+# router detoured come out slow (h9: 118 pins over 150 ps, worst 452 ps). They
+# are repaired here against their extracted wires, to 130 ps so that the
+# sign-off limit keeps a margin. repair_design is not used: it times each net
+# that it splits from a wire-load estimate, which passed nets that routed at
+# 260 ps. Nets over 20 um get a buffer halfway, the rest a larger driver.
+report_check_types -max_slew -violators -digits 1
+set_max_transition 130 [current_design]
+source flow/slew_repair.tcl
+buffer_long_nets slow route 20
+upsize_slow_drivers slow route
+report_check_types -max_slew -violators -digits 1
+set repaired_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $old_cells [$inst getName]]} {
+    dict set repaired_cells [$inst getName] 1
+  }
+}
+puts "Transition repair: [dict size $repaired_cells] cells added"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Setup after the new buffers
+source flow/vt_swap.tcl
+swap_thresholds slow 15 12
+report_worst_slack -max -digits 1
 
 # Hold at SS and FF
 # The 5 ps margin covers B0's 10 ps hold uncertainty.
@@ -38,21 +66,30 @@ repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 2 -verbos
 set_dont_use $delay_cells
 
 set new_cells {}
+set delay_instances {}
+set resized_cells {}
 foreach inst [$block getInsts] {
-  if {![dict exists $old_cells [$inst getName]]} {
+  set name [$inst getName]
+  if {![dict exists $old_cells $name]} {
     lappend new_cells $inst
+    if {![dict exists $repaired_cells $name]} {
+      lappend delay_instances $inst
+    }
+  } elseif {[dict get $old_cells $name] ne [[$inst getMaster] getName]} {
+    lappend resized_cells $inst
   }
 }
-puts "Cells added: [llength $new_cells]"
+puts "Cells added: [llength $new_cells], [llength $delay_instances] of them for hold; cells resized: [llength $resized_cells]"
 
 # Placement and routing
 # A pass that adds no cell leaves the routed database as it was.
-if {[llength $new_cells]} {
+if {[llength $new_cells] || [llength $resized_cells]} {
   # Delay cells beside their sinks
-  # Each new cell goes to the first old cell that its chain drives, so that the
-  # delay is in the cell and not in a long wire. Old cells are locked while the
-  # new ones are legalized.
-  foreach inst $new_cells {
+  # Each delay cell goes to the first old cell that its chain drives, so that
+  # the delay is in the cell and not in a long wire. Transition buffers stay
+  # at their halfway points. Old cells of unchanged size are locked while the
+  # new and resized ones are legalized.
+  foreach inst $delay_instances {
     set sink $inst
     while {![dict exists $old_cells [$sink getName]]} {
       set next ""
@@ -77,7 +114,9 @@ if {[llength $new_cells]} {
   }
   set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -89,11 +128,11 @@ if {[llength $new_cells]} {
   check_placement -verbose
 
   # ECO route
-  # Every net on a new cell loses its old wire and is routed again from new
-  # guides. The router starts from the other nets' wires but still works over
-  # the whole partition in each iteration.
+  # Every net on a new or resized cell loses its old wire and is routed again
+  # from new guides. The router starts from the other nets' wires but still
+  # works over the whole partition in each iteration.
   set touched {}
-  foreach inst $new_cells {
+  foreach inst [concat $new_cells $resized_cells] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -132,4 +171,5 @@ report_tns -digits 1
 foreach corner $corners {
   report_checks -path_delay min -corner $corner -format end -group_path_count 5
 }
+report_check_types -max_slew -max_capacitance -violators -digits 1
 report_design_area
