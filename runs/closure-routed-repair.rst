@@ -1,0 +1,181 @@
+=====================================================
+Repair on the routed layout and the first new sign-off
+=====================================================
+
+This record takes run h9 (the partition on the fixed outline) from its routed
+database to a final database, its views and a whole ``signoff run``, and takes
+the top through a routed run on those views (t11). It also records what the
+sign-off showed about the port-register window, which changes the target of
+the clock work at both levels. The partition's stages ran at 8 threads and the
+top's at 4, beside other runs on the same machine.
+
+Partition hold stage (run h9)
+-----------------------------
+
+The hold stage (``flow/sau_head/route_hold.tcl``) read h9's database after the
+threshold swap with its extracted parasitics. It now repairs transitions
+before hold, because global route repairs them on placement parasitics and
+nets that the router detoured come out slow: after the threshold swap h9 had
+118 pins over 150 ps at SS, worst 452.0 ps at ``u_gather/_2619_/A``.
+
+The first version used ``repair_design`` against a 130 ps limit. It found 80
+violations, added 40 buffers and resized 26 cells; hold needed one delay cell.
+The ECO route rerouted the 136 touched nets and reached 0 violations in its
+seventh pass (1,437, 295, 265, 43, 32, 31, 31, 0), 94.5 min for the stage.
+After a new extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the threshold swap
+     - After the hold stage
+   * - Setup WNS at SS
+     - +15.5 ps
+     - +1.1 ps
+   * - Hold WNS
+     - -0.0 ps
+     - +12.3 ps
+   * - Pins over 150 ps at SS
+     - 118, worst 452.0 ps
+     - 37, worst 259.7 ps
+   * - Router markers
+     - 0
+     - 0
+
+``repair_design`` was the wrong tool here. A routed database read with SPEF
+has no wire estimate, so the resizer times every net that it splits from a
+wire-load model, and it passed nets that still routed at 260 ps. The nets left
+over are short in placement and long in wire: ``net10173`` (``place10177``, a
+BUFx2, to two loads 43 um away) extracts at 5.7 kohm and 30.6 fF, because the
+router took it on M2 and M3 through the congested head of channel B. The stage
+now buffers every failing net whose loads lie more than 20 um from its driver
+halfway along, and sizes the drivers of the rest one step at a time against
+the extracted wire (``flow/slew_repair.tcl``, shared with revision B0). Run h9b
+applies it to h9's database; see below.
+
+Sign-off of h9
+--------------
+
+``signoff run signoff/sau_head.toml -j 4`` on h9's final database took 29.9
+min and ended SIGNOFF FAIL with 25 checks passed:
+
+.. code-block:: text
+
+   PASS lock, placement, size, grid, design, crossings, equiv, lvs, parasitics,
+        slack (36 of 36), corners, coverage, bench, power, routing, exceptions,
+        constrained, sdc, macros, ir, rtl, gatesim, drc, mutants, goals
+   FAIL structure  constant_output: out_scale[31], out_weight[14], out_weight[15]
+   FAIL record     synth_cells 37283 (recorded 38102), wire_length_um 3.6978e+05 (recorded 3.5588e+05)
+   OPEN electrical slew/func/SS: 37 pins over, worst u_drain/snapshot_order[251]$_DFF_P_/SI 0.2597 ns
+   OPEN clocks     port_skew/func/SS/clk: 0.081866 ns (at most 0.05555),
+                   u_out_assembly/write_pointer[1]$_SDFFE_PN0P_/CLK at 0.5544, mean 0.4725;
+                   134 of 565 port registers over (TT: 0.061496 ns, 78 over)
+   figures: setup_slack_ns=0.001066 hold_slack_ns=0.012259 power_mw=45.93 cell_area_um2=6528.4
+
+Setup, hold, routing, the kit's deck, LVS, the IR drop and the gate-level
+simulations pass on the new outline. The three constant outputs are the sign
+bits and the weight's top exponent bit: a weight is E(x) of an x at most 0, so
+at most 1.0, and ``out_scale`` is never negative (specification, Weights and
+correction). Synthesis now folds them to ties, and they are listed under
+``[[allow]]`` in both partition configurations with that reason. The record
+check fails because the figures moved with the new synthesis and outline; the
+next recorded run renews them.
+
+The port-register window
+------------------------
+
+The clocks check measures each port register against the mean clock arrival
+of every register of the clock, not against the port registers' own mean. In
+h9's sign-off at SS the 5,422 register clock pins have a mean of 472.5 ps
+(401.2 to 578.3 ps), and the 562 port registers lie between 466.7 and 554.4 ps
+with their own mean at 519.4 ps. Their spread of 88 ps would fit the 111 ps
+window, but they sit 47 ps late. Both earlier attempts balanced the port
+registers round their own mean, which cannot pass however narrow the spread.
+The tree stage shows the same offset before routing (the port registers'
+mean 540.4 ps against 518.4 ps for all registers on h9's placement).
+
+``flow/port_balance.tcl`` was changed on a copy to balance round the mean of
+all registers. Its only means of shifting a group, moving the group's leaf
+buffer to an earlier net of the same branch within 40 um, moved 20 leaf
+buffers in three passes, found no earlier net within reach 46 times, and left
+the port registers at 503.7 to 587.2 ps with their mean at 540.8 ps (all
+registers 518.3 ps), so it cannot move the population by 22 ps. That change is kept in
+the copy only and the pending row carries the finding.
+
+Transition repair against the extracted wires (run h9b)
+-------------------------------------------------------
+
+Run h9b is h9 from its threshold-swap database through the new repair stage.
+67 failing nets had their loads more than 20 um from the driver and got a
+BUFx6f halfway; 53 drivers were sized up, 14 of them with a BUFx12f after the
+largest size; hold then needed 2 delay cells. Legalization moved the 130 new
+and resized cells by at most 18.8 um, the ECO route took the 219 touched nets
+to 0 violations in seven passes (1,532, 369, 316, 57, 5, 5, 0), and the stage
+ran 52.8 min at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, after the stage's own extraction
+     - h9 (``repair_design``)
+     - h9b (split and size)
+   * - Setup WNS at SS
+     - +1.1 ps
+     - +17.9 ps
+   * - Hold WNS
+     - +12.3 ps
+     - +12.5 ps
+   * - Pins over 130 ps (the stage's target)
+     - 70
+     - 0
+   * - Pins over 150 ps at SS
+     - 37, worst 259.7 ps
+     - 0
+   * - Router markers
+     - 0
+     - 0
+
+``signoff run signoff/sau_head.toml -j 4 --record`` on h9b's final database
+took 20.4 min:
+
+.. code-block:: text
+
+   SIGNOFF FAIL sau_head (not signed off): 25 passed; failed: electrical; open: clocks
+   FAIL electrical  pending/*: nothing fails under the pending row sau_head:electrical: remove the row
+   OPEN clocks      port_skew/func/SS/clk: 0.082881 ns (at most 0.05555), write_pointer[1] at 0.5548,
+                    mean 0.4719; 143 of 565 port registers over
+                    slew/func/TT: 74.406 ps (at most 60), u_out_assembly/out_data[66]$_DFF_P_/CLK;
+                    110 of 5422 pins over
+   figures: synth_cells=37283 die_area_um2=21419 cell_area_um2=6541.6 power_mw=45.934
+            setup_slack_ns=0.017942 hold_slack_ns=0.012492
+
+Every electrical item passes, and the only failure is the pending row that
+said they would not, which is now removed. The structure check passes with
+the constant outputs listed, and the figures are recorded in
+``runs/signoff.csv``. What is left at the partition is the clocks check: the
+port-register window and a clock-pin slew at TT of 74.4 ps against 60 ps on
+110 leaf pins (also in h9, not read before this run). The port registers on h9b are where they were on
+h9 (502.4 to 594.7 ps against an all-register mean of 509.0 ps in the flow's
+own session, 85.7 ps at worst).
+
+Third attempt at the partition's port registers
+-----------------------------------------------
+
+The third attempt traced the routed arrivals against the tree stage's
+estimate group by group on h9. The estimate error has a standard deviation of
+6.8 ps and comes from the upper tree, not from the leaves: a few long-wire
+repeaters that ``repair_clock_nets`` adds (``net12823`` routed 51.5 um for a
+30.7 um span, ``net12825`` 86 um for 51 um) and the north band's leaves behind
+the bank taps (``clknet_3_5_0``, 124 um routed) come out 20 to 33 ps late.
+Global-route parasitics predict the routed arrivals within a standard
+deviation of 4.2 ps, so the attempt trimmed the port registers on them: early
+groups got a BUFx2, drivers were sized for one target and late groups had the
+buffers above them sized up. At global route the port registers then lay
+within 16.8 ps of their own mean (585.8 to 618.8 ps), against 46.8 ps for h9,
+but setup fell to -97.7 ps (h9 -52.2 ps), with about 14 trim buffers and
+several larger drivers in the congested north band, and hold to -44.1 ps on a
+scan path behind another weak repeater. It balanced round the port registers'
+own mean and moved them later, so against sign-off's reference it would have
+missed by more. It was not detail-routed and is not adopted. The fourth
+attempt targets the all-register mean.
