@@ -179,3 +179,46 @@ scan path behind another weak repeater. It balanced round the port registers'
 own mean and moved them later, so against sign-off's reference it would have
 missed by more. It was not detail-routed and is not adopted. The fourth
 attempt targets the all-register mean.
+
+Top on the clock trunk (runs t10 and t11)
+-----------------------------------------
+
+Run t10 took the top from synthesis on the abstract of h9's tree database, as
+a trial of the trunk through detailed routing, and t11 then ran the same
+scripts on h9's final views. Both routed without a violation, with no clock
+net above M7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - t10 (h9 tree abstract)
+     - t11 (h9 final views)
+   * - Tree-stage hold buffers
+     - not read
+     - 2,070
+   * - Global route, setup / hold after repair
+     - +20.2 / +1.7 ps
+     - +21.0 / +13.2 ps
+   * - Clock nets above M7 at global route
+     - 0 of 755
+     - 0 of 712
+   * - Detailed route
+     - 0 violations, 34.5 min
+     - 0 violations (6,895, 1,030, 426, 3, 0), 37.0 min
+   * - Setup at SS, extracted, before / after the threshold swap
+     - -15.3 / +19.6 ps (37 cells)
+     - -47.8 / +30.1 ps (59 cells)
+   * - Hold, extracted
+     - -35.8 ps
+     - -39.2 ps
+
+The hold misses after routing are on the fill and score inputs
+(``fill_data_q``, ``fill_addr_q``, ``head_score_data``), whose hold budgets
+count from the reference register's arrival. The repair stage found 307
+endpoints on t10 and 454 on t11, added 300 and 388 delay cells, and stopped
+at -8.6 and -2.8 ps against its 5 ps margin (``fill_data_q[101]`` and
+``fill_addr_q[3]``): at those the inserted cells no longer moved the slack,
+and t10 spent its last 80 cells on one endpoint. Its ECO route runs at 4
+threads through the whole top in each pass, about 20 min a pass (t10 293 and
+194 markers after two passes, then stopped for t11; t11 255 and 169).

@@ -14,17 +14,16 @@ integration notes. The run records are in `runs/`.
 
 ## Status
 
-Not signed off. The last whole run is `make signoff` from a clean checkout at runs h7 and t8 (scripts of commit
-54fad51, RTL frozen at commit 079f185, see `runs/make-signoff.rst`): both levels end SIGNOFF OPEN with every miss on
-the pending list. Since then the outlines are fixed at RTL freeze with the partition at 1:2.45, synthesis folds
-constants across the kept hierarchy, the partition repairs transitions at global route on placement parasitics, the
-top's clock is a planned trunk on M6 and M7, each level has a hold stage on the routed layout, the timing views are
-written without derates, the hand-off views cover both levels, and revision B0 has its ECO stages, sign-off
-configurations and checks. None of this has been through a whole run; `runs/closure-outline-and-clocks.rst` records
-it stage by stage. On the new outline the partition (run h9) is routed with 0 violations and reaches +15.5 ps setup
-at SS after the threshold swap, but its hold stage's ECO route had not finished, so it has no final database or
-sign-off; the top (run t9) reaches global route with the clock trunk at +20.2 ps setup and +1.7 ps hold. The table gives the last whole run's figures (A0) and, where measured, the figures of the newer
-runs, each with its run.
+Not signed off. The last whole `make signoff` is still runs h7 and t8 (scripts of commit 54fad51, see
+`runs/make-signoff.rst`). Since then the partition has been rebuilt on its fixed outline and signed off stage by stage
+(runs h9 and h9b, `runs/closure-routed-repair.rst`): its repair stage on the routed layout now fixes transitions against
+the extracted wires, and `signoff run` on h9b passes every check but two. The clocks check stays open on the port-register
+window and on a clock-pin slew at TT, and the electrical failure of that run is only the stale pending row, removed since.
+The port-register window turned out to count from the mean of all registers, which none of the three attempts so far
+aimed at. The top (run t11) is routed with the clock trunk on the partition views of h9 and is in its hold stage; it has
+no sign-off yet. Revision B0's ECO on h9 changed 0.23% of the partition's instances and its full route has not finished.
+The partition's figures come from run h9b with the scripts of commit 49571f3. The table gives, for each target, the
+newest measured figure and its run.
 
 | Target | Limit | A0, measured | Run | B0 (110 ps transition, 10 ps hold uncertainty) |
 |---|---|---|---|---|
@@ -35,13 +34,14 @@ runs, each with its run.
 | sau_head die area | at most 21,900 um2 | 21,419 um2 (93.88 x 228.15 um) | h8 floorplan | same outline |
 | sau_head outline ratio | 1:2.3 to 1:2.7 | 1:2.45 (h7: 1:3.03) | h8 floorplan, `make check-head` | same outline |
 | sau_top die area | at most 219,000 um2 | 214,138 um2 (828.738 x 258.39 um) | t9 floorplan | same outline |
-| sau_head setup at SS, routed | WNS 0 | +15.3 ps (h9 on the new outline: +15.5 ps after the threshold swap, -51.3 ps before) | h7, h9 | not built |
-| sau_head hold at FF, routed | 0 | +10.5 ps | h7 | 0 endpoints fail at B0's margin on h7 (+5.5 ps worst) |
-| sau_head transition | 150 ps (B0: 110 ps) | 54 pins over, worst 362.7 ps (two constant nets, folded since) | h7 | 95 pins over 110 ps at SS on h7 |
-| sau_head router and deck markers | 0 | 0 and 0; LVS passes | h7 | not built |
+| sau_head setup at SS, routed | WNS 0 | +17.9 ps | h9b sign-off | B0 ECO on h9 before its route: +8.6 ps (func) |
+| sau_head hold at FF, routed | 0 | +12.5 ps | h9b sign-off | no hold violation at B0's margin on h9 (+7.3 ps before its route) |
+| sau_head transition | 150 ps (B0: 110 ps) | 0 pins over, worst 129.4 ps (h9 with `repair_design`: 37 over, worst 259.7 ps) | h9b sign-off | 95 pins over 110 ps at SS on h7 |
+| sau_head router and deck markers | 0 | 0 and 0; LVS passes | h9b sign-off | B0 route of h9 unfinished |
 | sau_top router and deck markers | 0 | 0 router; 8 M8 spacing markers from the clock on M8; LVS passes | t8 | not built |
-| sau_head static drop (partition share) | 0.5% | VDD 0.461%, VSS 0.429% | h7 | not built |
-| sau_head port-register skew | 55.6 ps | 94.8 ps | h7 | not built |
+| sau_head static drop (partition share) | 0.5% | VDD 0.407%, VSS 0.418% | h9b sign-off | not built |
+| sau_head port registers from the mean of all registers | 55.6 ps | 82.9 ps at SS, 143 of 565 over (three attempts missed, see `signoff/pending`) | h9b sign-off | not built |
+| sau_head clock-pin slew at TT | 60 ps | 74.4 ps on 110 of 5,422 pins | h9b sign-off | not built |
 | sau_top setup at SS, routed | WNS 0 | +13.8 ps (t9 at global route with the clock trunk: +20.2 ps) | t8, t9 | not built |
 | sau_top power | none set | 377.45 mW (TT, workload; partition 46.09 mW) | t8 | |
 | sau_top hold | 0 | -54.3 ps (shift, SS, one scan input); +95.0 ps after the routed-layout hold repair, before its ECO route | t8 | 1 endpoint at -1.4 ps (func, FF) on t8 |
@@ -52,8 +52,8 @@ runs, each with its run.
 | sau_top static drop (top share) | 2.5% | VDD 2.276%, VSS 2.295% | t8 | not built |
 | Static drop of both levels added | at most 3% | VDD 2.733%, VSS 2.729% | `make ir-sum`, h7 and t8 | not built |
 | Flat timing across the levels | slack 0 | setup +15.3 ps; hold -58.6 ps (shift, SS), -6.0 ps (func, FF) | `make flat-timing`, h7 and t8 | not built |
-| Nets without a transition | none with more than one load | 99 nets on h7, 3 on t8 (constants, folded since) | `make untimed-nets`, h7 and t8 | |
-| Scan shift through every chain | pass | pass: the partition's 4 chains and the top's 36 | `make scan-shift`, `scan-shift-top`, h7 and t8 | not built |
+| Nets without a transition | none with more than one load | partition: pass (97 nets, each a tie or one load); top: 3 on t8 | `make untimed-nets` on h9b, t8 | |
+| Scan shift through every chain | pass | pass: the partition's 4 chains (h9b) and the top's 36 (t8) | `make scan-shift` on h9b, `scan-shift-top` on t8 | not built |
 | Four-state reset simulation | no unknown control output | pass | `make reset-xcheck`, h7 and t8 | RTL unchanged |
 | Top channels | at most 10 um | 8.072 um | t9 floorplan | same outline |
 | SLVT share | at most 28% | 0% | h7 | not built |
@@ -61,21 +61,21 @@ runs, each with its run.
 | Instances added or moved by B0 | at most 2% per level | | | 0.05% (h7), 0.25% (t8), before the ECO route |
 | Starting utilization of the partition | 56% | 56.15% | h8 (`make check-head`) | |
 | Bench, coverage, mutants at both levels | pass | pass (coverage 98%, mutants 29/30 and 19/20 at sau_head) | `make ci`, h7, t8 | RTL unchanged |
-| Full `signoff run` at both levels | SIGNOFF PASS | SIGNOFF OPEN at both levels: sau_head 25 checks pass, clocks and electrical open; sau_top 22 pass, routing, drc, slack, clocks, electrical and levels open | h7, t8 | not run |
+| Full `signoff run` at both levels | SIGNOFF PASS | sau_head: SIGNOFF FAIL, 25 checks pass, clocks open, electrical failed only on its stale pending row (h9b); sau_top: SIGNOFF OPEN, 22 pass, routing, drc, slack, clocks, electrical and levels open (t8) | h9b, t8 | not run |
 
 Closed: specification, reference model, RTL of both levels (frozen), the self-checking bench (seven runs),
-constraints by level and mode, both levels' flows to a routed GDS with a threshold swap and a hold stage on the
-routed layout, the fixed outlines, the planned size, the hand-off views of both levels, `make signoff` from a clean
-checkout, the flat-timing and IR-sum scripts, the scan shift simulations, the four-state reset simulation, the SLVT,
-hold-buffer, channel and untimed-net checks, and CI.
+constraints by level and mode, both levels' flows to a routed GDS with a threshold swap and a repair stage on the
+routed layout (transitions against the extracted wires, then hold), the fixed outlines, the planned size, the
+hand-off views of both levels, `make signoff` from a clean checkout, the flat-timing and IR-sum scripts, the scan
+shift simulations, the four-state reset simulation, the SLVT, hold-buffer, channel and untimed-net checks, and CI.
+At the partition, setup, hold, transitions, routing, the kit's deck, LVS, the IR drop and the gate-level
+simulations pass in `signoff run` (h9b).
 
-Open, each with its figure in `signoff/pending`: the partition's port-register skew (two attempts) and its
-transition (cause removed in synthesis, not yet signed off); the top's clock on M8 with its spacing markers, its
-port-register skew, clock-pin slew and transition (each met at global route by the trunk, not yet routed), its
-shift-mode hold at one scan input (repaired by the new hold stage, not yet routed); the top's levels check; flat
-timing; the untimed nets; revision B0, whose partition ECO route stops on a pin without access. The new partition
-outline costs setup at global route (-52.2 ps before routing on h8's tree against -62.7 ps in h7), which the
-threshold swap on the routed layout has yet to recover.
+Open, each with its figure in `signoff/pending`: the partition's port registers against the mean of all registers
+(three attempts missed, a fourth aims at the right reference) and its clock-pin slew at TT; the top's clock on M8
+with its spacing markers, its port-register skew, clock-pin slew and transition (each met at global route by the
+trunk, routed in t11 without a sign-off yet), its shift-mode hold at one scan input; the top's levels check; flat
+timing; the top's untimed nets; revision B0, whose full route of the partition has not finished.
 
 ## Tools
 
@@ -91,7 +91,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD with 
 | `make synth-head`, `floorplan-head`, `pdn-head`, `scan-head`, `place-head`, `report-head` | the partition flow, stage by stage, each restarted when its inputs' content changes |
 | `make scan-enable-head`, `cts-head`, `route-head`, `eco-head`, `final-head`, `views-head` | the partition's back end: scan-enable tree, clock tree and repair, global and detailed route, the threshold swap on the routed layout, fill and GDS, and the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) |
 | `make check-head`, `test-check-head` | floorplan and scan targets on the placed partition, and the check seen failing on a moved pin |
-| `make hold-head`, `hold-top` | hold repair on each level's routed layout, with an ECO route of the touched nets |
+| `make hold-head`, `hold-top` | the repair stage on each level's routed layout (the partition's fixes transitions, then hold), with an ECO route of the touched nets |
 | `make synth-top`, `floorplan-top`, `place-top`, `cts-top`, `route-top`, `eco-top`, `final-top`, `views-top` | the top flow with the partitions as blocks (a planned clock trunk, the tree stage ending with a hold repair in shift mode), to a merged GDS, and its hand-off views |
 | `make reset-xcheck`, `scan-shift`, `scan-shift-top`, `measure` | the four-state reset simulation, the scan shift simulations of the partition and of every top chain, and the SLVT, hold-buffer and channel measurements |
 | `make flat-timing`, `ir-sum` | flat timing of the top with its eight partitions at every corner and mode, and the two levels' static drops added |
