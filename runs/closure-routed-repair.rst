@@ -219,6 +219,17 @@ count from the reference register's arrival. The repair stage found 307
 endpoints on t10 and 454 on t11, added 300 and 388 delay cells, and stopped
 at -8.6 and -2.8 ps against its 5 ps margin (``fill_data_q[101]`` and
 ``fill_addr_q[3]``): at those the inserted cells no longer moved the slack,
-and t10 spent its last 80 cells on one endpoint. Its ECO route runs at 4
-threads through the whole top in each pass, about 20 min a pass (t10 293 and
-194 markers after two passes, then stopped for t11; t11 255 and 169).
+and t10 spent its last 80 cells on one endpoint. Its ECO route kept the
+other nets' wires and ran at 4 threads through the whole top, about 20 min a
+pass (t10 293 and 194 markers after two passes, then stopped for t11). On t11
+it read 255 and 169 markers and then stopped in its third pass after 71 min:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_slice\[0\].u_slice/u_out_stage/out_data\[217\]$_SDFF_PN0_/SI does not have access point
+
+This is the stop that revision B0's partition route met on h7: an old wire
+that ends on a pin at a worker's edge, away from the pin's access points. The
+top's stage now removes every signal wire after the incremental global route
+and routes the whole top again along the saved guides, as B0's route does, and
+t11's stage was restarted from its threshold-swap database with it.

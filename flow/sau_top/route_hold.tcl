@@ -109,9 +109,7 @@ global_connect
 check_placement -verbose
 
 # ECO route
-# Every net on a new cell loses its old wire and is routed again from new
-# guides. The router starts from the other nets' wires but still works over the
-# whole die in each iteration: iteration 0 took 40 min at 4 threads on t8.
+# Every net on a new cell gets new guides from the incremental global route.
 if {[llength $new_cells]} {
   set touched {}
   foreach inst $new_cells {
@@ -130,6 +128,18 @@ if {[llength $new_cells]} {
     }
   }
   global_route -end_incremental -resistance_aware -congestion_report_file build/sau_top/reports/5_hold_congestion.rpt
+
+  # Every other net routed again along its guides
+  # With the old wires kept, t11's ECO route stopped in its third pass with
+  # DRT-1231 at g_slice[0]'s out_data[217] SI pin, where an old wire ends away
+  # from the pin's access points, as revision B0's partition route did. Without
+  # old wires each pin is reached from its access points, as in the first route,
+  # and each net keeps its saved guides.
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   set_routing_layers -signal M2-M8 -clock M6-M8
   detailed_route \
     -droute_end_iter 15 \
