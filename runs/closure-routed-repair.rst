@@ -217,8 +217,8 @@ The hold misses after routing are on the fill and score inputs
 (``fill_data_q``, ``fill_addr_q``, ``head_score_data``), whose hold budgets
 count from the reference register's arrival. The repair stage found 307
 endpoints on t10 and 454 on t11, added 300 and 388 delay cells, and stopped
-at -8.6 and -2.8 ps against its 5 ps margin (``fill_data_q[101]`` and
-``fill_addr_q[3]``): at those the inserted cells no longer moved the slack,
+with -8.6 and -2.8 ps left (``fill_data_q[101]`` and ``fill_addr_q[3]``, its
+target being +5 ps): at those the inserted cells no longer moved the slack,
 and t10 spent its last 80 cells on one endpoint. Its ECO route kept the
 other nets' wires and ran at 4 threads through the whole top, about 20 min a
 pass (t10 293 and 194 markers after two passes, then stopped for t11). On t11
@@ -233,3 +233,48 @@ that ends on a pin at a worker's edge, away from the pin's access points. The
 top's stage now removes every signal wire after the incremental global route
 and routes the whole top again along the saved guides, as B0's route does, and
 t11's stage was restarted from its threshold-swap database with it.
+
+Revision B0 on h9
+-----------------
+
+``make b0-head`` ran B0's ECO on h9's final database (before h9b existed), one
+pass a mode, with B0's 110 ps transition limit and 10 ps hold uncertainty on
+A0's extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Slew violations found
+     - Added
+     - Resized
+     - Moved
+     - Added or moved
+   * - Function
+     - 78 (44 buffers in 78 nets, 16 resized, 46 drivers sized after)
+     - 71
+     - 44
+     - 35
+     - 0.22%
+   * - Shift, cumulative
+     - 11 (11 drivers sized)
+     - 73
+     - 53
+     - 39
+     - 0.23% (limit 2%)
+
+Neither mode had a hold endpoint under B0's margin (+7.3 ps at FF after the
+function pass, on A0's wires), so no delay cell was added. Setup after the
+passes read +8.6 ps in function. The ECO timed its new nets without wires,
+so 38 pins still read over 110 ps on the old annotation after the shift pass:
+4 signal pins, worst 115.4 ps at ``u_softmax/_4762_/Y`` and the new buffer it
+drives, 2 outputs of the tree's port delay buffers and 32 register clock pins
+of the output assembly at up to 114.5 ps. The clock pins are on the frozen
+tree, so B0 cannot size their drivers, and
+whether B0's limit covers them is for its sign-off to say.
+
+The full route of every net along its guides started at 4 threads and read
+22,981, 5,133 and 4,380 markers after its first three passes, about 25 min a
+pass on a machine shared with the top's runs. It had not finished when this
+record was written, so B0 has no routed partition, views or sign-off yet, and
+the B0 top was not started.
