@@ -36,16 +36,16 @@ newest measured figure and its run.
 | sau_top die area | at most 219,000 um2 | 214,138 um2 (828.738 x 258.39 um) | t9 floorplan | same outline |
 | sau_head setup at SS, routed | WNS 0 | +17.9 ps | h9b sign-off | B0 ECO on h9 before its route: +8.6 ps (func) |
 | sau_head hold at FF, routed | 0 | +12.5 ps | h9b sign-off | no hold violation at B0's margin on h9 (+7.3 ps before its route) |
-| sau_head transition | 150 ps (B0: 110 ps) | 0 pins over, worst 129.4 ps (h9 with `repair_design`: 37 over, worst 259.7 ps) | h9b sign-off | 95 pins over 110 ps at SS on h7 |
+| sau_head transition | 150 ps (B0: 110 ps) | 0 pins over, worst 129.4 ps (h9 with `repair_design`: 37 over, worst 259.7 ps) | h9b sign-off | on h9: 78 violations over 110 ps before the ECO, 38 pins after it on the old wires (32 of them register clock pins on the frozen tree) |
 | sau_head router and deck markers | 0 | 0 and 0; LVS passes | h9b sign-off | B0 route of h9 unfinished |
-| sau_top router and deck markers | 0 | 0 router; 8 M8 spacing markers from the clock on M8; LVS passes | t8 | not built |
+| sau_top router and deck markers | 0 | 0 router; 8 M8 spacing markers from the clock on M8; LVS passes (t11 with the trunk: 0 router violations before its hold stage, deck not run) | t8, t11 | not built |
 | sau_head static drop (partition share) | 0.5% | VDD 0.407%, VSS 0.418% | h9b sign-off | not built |
 | sau_head port registers from the mean of all registers | 55.6 ps | 82.9 ps at SS, 143 of 565 over (three attempts missed, see `signoff/pending`) | h9b sign-off | not built |
 | sau_head clock-pin slew at TT | 60 ps | 74.4 ps on 110 of 5,422 pins | h9b sign-off | not built |
-| sau_top setup at SS, routed | WNS 0 | +13.8 ps (t9 at global route with the clock trunk: +20.2 ps) | t8, t9 | not built |
+| sau_top setup at SS, routed | WNS 0 | +13.8 ps (t11 with the clock trunk, routed: +30.1 ps after the threshold swap, before its hold stage) | t8, t11 | not built |
 | sau_top power | none set | 377.45 mW (TT, workload; partition 46.09 mW) | t8 | |
-| sau_top hold | 0 | -54.3 ps (shift, SS, one scan input); +95.0 ps after the routed-layout hold repair, before its ECO route | t8 | 1 endpoint at -1.4 ps (func, FF) on t8 |
-| sau_top top routing layer | M7 | 154 clock nets on M8 (0 above M7 at global route with the trunk, t9) | t8, t9 | not built |
+| sau_top hold | 0 | -54.3 ps (shift, SS, one scan input); t11 routed: -39.2 ps on the fill and score inputs, -2.8 ps left by the hold stage before its route | t8, t11 | 1 endpoint at -1.4 ps (func, FF) on t8 |
+| sau_top top routing layer | M7 | 154 clock nets on M8 (t11 with the trunk: no wire on M8 after detailed routing) | t8, t11 | not built |
 | sau_top port-register skew | 55.6 ps | 123.6 ps (within 20.8 ps of the mean at global route with the trunk, t9) | t8, t9 | not built |
 | sau_top clock-pin slew at TT | 60 ps | 68.3 ps on 16 pins (52.9 ps at global route with the trunk, t9) | t8, t9 | not built |
 | sau_top transition | 150 ps (B0: 110 ps) | 2 pins over, worst 178.3 ps | t8 | 99 pins over 110 ps at SS on t8 |
@@ -56,9 +56,9 @@ newest measured figure and its run.
 | Scan shift through every chain | pass | pass: the partition's 4 chains (h9b) and the top's 36 (t8) | `make scan-shift` on h9b, `scan-shift-top` on t8 | not built |
 | Four-state reset simulation | no unknown control output | pass | `make reset-xcheck`, h7 and t8 | RTL unchanged |
 | Top channels | at most 10 um | 8.072 um | t9 floorplan | same outline |
-| SLVT share | at most 28% | 0% | h7 | not built |
-| Hold-buffer share of partition cell area | under 8% (B0) | 5.2% | h7 | 5.20% after the ECO on h7, before its route |
-| Instances added or moved by B0 | at most 2% per level | | | 0.05% (h7), 0.25% (t8), before the ECO route |
+| SLVT share | at most 28% | 0% | h9b (`make measure`) | not built |
+| Hold-buffer share of partition cell area | under 8% (B0) | 5.37% | h9b (`make measure`) | 5.20% after the ECO on h7, before its route |
+| Instances added or moved by B0 | at most 2% per level | | | 0.23% on h9 (73 added, 39 moved), 0.25% on t8, before the ECO route |
 | Starting utilization of the partition | 56% | 56.15% | h8 (`make check-head`) | |
 | Bench, coverage, mutants at both levels | pass | pass (coverage 98%, mutants 29/30 and 19/20 at sau_head) | `make ci`, h7, t8 | RTL unchanged |
 | Full `signoff run` at both levels | SIGNOFF PASS | sau_head: SIGNOFF FAIL, 25 checks pass, clocks open, electrical failed only on its stale pending row (h9b); sau_top: SIGNOFF OPEN, 22 pass, routing, drc, slack, clocks, electrical and levels open (t8) | h9b, t8 | not run |
