@@ -232,7 +232,27 @@ This is the stop that revision B0's partition route met on h7: an old wire
 that ends on a pin at a worker's edge, away from the pin's access points. The
 top's stage now removes every signal wire after the incremental global route
 and routes the whole top again along the saved guides, as B0's route does, and
-t11's stage was restarted from its threshold-swap database with it.
+t11's stage was restarted from its threshold-swap database with it. That route
+reached 0 violations in its fifth pass (7,128, 1,020, 427, 10, 0), about 50 min
+at 4 threads. After the stage's own extraction:
+
+.. code-block:: text
+
+   worst slack max 2.6
+   worst slack min -6.8
+   fill_addr_q[3]$_DFF_P_/D    628.02  621.24   -6.79 (VIOLATED)
+   fill_data_q[102]$_DFF_P_/D  639.00  635.56   -3.45 (VIOLATED)
+   fill_addr_q[9]$_DFF_P_/D    625.86  622.58   -3.28 (VIOLATED)
+   Total wire length on LAYER M8 = 68 um.
+
+Setup holds at +2.6 ps. Hold still misses on the fill inputs, where the repair
+had already stopped adding cells that helped, so those paths need their
+delay elsewhere (the input budgets, or delay on the port trunk that the repair
+leaves alone); that is open. The stage's detailed route still allowed M8 for
+signals and the clock, a setting left from before the trunk, and put 68 um of
+wire there. Both its layer ranges now end at M7 as in the first route, so t11's
+hold-stage database breaks the top's layer limit and is not the one to sign
+off; the next run of the stage starts from the corrected script.
 
 Revision B0 on h9
 -----------------

@@ -34,7 +34,7 @@ set old_cells {}
 foreach inst [$block getInsts] {
   dict set old_cells [$inst getName] 1
 }
-set_routing_layers -signal M2-M7 -clock M6-M8
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
@@ -140,7 +140,7 @@ if {[llength $new_cells]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  set_routing_layers -signal M2-M8 -clock M6-M8
+  set_routing_layers -signal M2-M7 -clock M6-M7
   detailed_route \
     -droute_end_iter 15 \
     -output_drc build/sau_top/reports/5_hold_drc.rpt \
