@@ -293,8 +293,28 @@ of the output assembly at up to 114.5 ps. The clock pins are on the frozen
 tree, so B0 cannot size their drivers, and
 whether B0's limit covers them is for its sign-off to say.
 
-The full route of every net along its guides started at 4 threads and read
-22,981, 5,133 and 4,380 markers after its first three passes, about 25 min a
-pass on a machine shared with the top's runs. It had not finished when this
-record was written, so B0 has no routed partition, views or sign-off yet, and
-the B0 top was not started.
+The full route of every net along its guides took 2 h 2 min at 4 threads on
+a machine shared with the top's runs and ended with no marker (22,981, 5,133,
+4,380, 449, 155, 36, 2, 1, 1, 0), so B0's partition route runs to the end for
+the first time, with no wire above M6. ``signoff run
+signoff/sau_head_b0.toml -j 6`` on it, with h9's final database as the frozen
+start:
+
+.. code-block:: text
+
+   FAIL frozen      clock_tree: 6 changes: b0_slew_buffer19933 (added), b0_slew_buffer19936 (added),
+                    clkbuf_4_11__f_u_gather.stage_b_clk (was BUFx12f_ASAP7_75t_R ..., is BUFx24_ASAP7_75t_R ...), ...
+   FAIL electrical  slew/func/SS: 48 pins over; worst u_gather/staged_b[111]$_DFF_P_/D 0.1598 ns (at most 0.11)
+   FAIL slack       setup/func/SS: -0.004392 ns, u_score_ingress/cand_order[29] QN to u_drain/snapshot_key[15] D;
+                    4 of 12057 endpoints miss
+   PASS lock, placement, grid, size, structure, design, equiv, crossings, lvs, coverage,
+        parasitics, corners, bench, routing, macros (and the checks below, as far as read)
+
+Three causes come out of it. B0's driver sizing took the gated clock of the
+gather's stage B for a signal net, because it tells clock nets by the
+database's signal type, which the gated branches do not carry, so it sized
+two tree buffers and buffered two tree nets; it must ask the timer whether a
+pin is in a clock network. The 48 pins over 110 ps after the route are the
+long-wire nets that A0's h9b stage splits halfway; B0 only sizes drivers, so
+it needs the same split. Setup lost 4.4 ps on four snapshot paths, which a
+threshold swap after the ECO would recover, as it does in A0.

@@ -21,7 +21,9 @@ the extracted wires, and `signoff run` on h9b passes every check but two. The cl
 window and on a clock-pin slew at TT, and the electrical failure of that run is only the stale pending row, removed since.
 The port-register window turned out to count from the mean of all registers, which none of the three attempts so far
 aimed at. The top (run t11) is routed with the clock trunk on the partition views of h9 and is in its hold stage; it has
-no sign-off yet. Revision B0's ECO on h9 changed 0.23% of the partition's instances and its full route has not finished.
+no sign-off yet. Revision B0's ECO on h9 changed 0.23% of the partition's instances and routed to 0 markers, and its
+sign-off fails on three causes that the run record names (a gated clock sized as a signal, long nets only sized, a
+4.4 ps setup loss); the B0 top is not started.
 The partition's figures come from run h9b with the scripts of commit 49571f3. The table gives, for each target, the
 newest measured figure and its run.
 
@@ -34,10 +36,10 @@ newest measured figure and its run.
 | sau_head die area | at most 21,900 um2 | 21,419 um2 (93.88 x 228.15 um) | h8 floorplan | same outline |
 | sau_head outline ratio | 1:2.3 to 1:2.7 | 1:2.45 (h7: 1:3.03) | h8 floorplan, `make check-head` | same outline |
 | sau_top die area | at most 219,000 um2 | 214,138 um2 (828.738 x 258.39 um) | t9 floorplan | same outline |
-| sau_head setup at SS, routed | WNS 0 | +17.9 ps | h9b sign-off | B0 ECO on h9 before its route: +8.6 ps (func) |
+| sau_head setup at SS, routed | WNS 0 | +17.9 ps | h9b sign-off | -4.4 ps on 4 endpoints (B0 on h9, sign-off) |
 | sau_head hold at FF, routed | 0 | +12.5 ps | h9b sign-off | no hold violation at B0's margin on h9 (+7.3 ps before its route) |
-| sau_head transition | 150 ps (B0: 110 ps) | 0 pins over, worst 129.4 ps (h9 with `repair_design`: 37 over, worst 259.7 ps) | h9b sign-off | on h9: 78 violations over 110 ps before the ECO, 38 pins after it on the old wires (32 of them register clock pins on the frozen tree) |
-| sau_head router and deck markers | 0 | 0 and 0; LVS passes | h9b sign-off | B0 route of h9 unfinished |
+| sau_head transition | 150 ps (B0: 110 ps) | 0 pins over, worst 129.4 ps (h9 with `repair_design`: 37 over, worst 259.7 ps) | h9b sign-off | on h9: 78 violations over 110 ps before the ECO, 48 pins over at SS after its route, worst 159.8 ps (B0 on h9, sign-off) |
+| sau_head router and deck markers | 0 | 0 and 0; LVS passes | h9b sign-off | 0 router markers, LVS passes (B0 on h9) |
 | sau_top router and deck markers | 0 | 0 router; 8 M8 spacing markers from the clock on M8; LVS passes (t11 with the trunk: 0 router violations before its hold stage, deck not run) | t8, t11 | not built |
 | sau_head static drop (partition share) | 0.5% | VDD 0.407%, VSS 0.418% | h9b sign-off | not built |
 | sau_head port registers from the mean of all registers | 55.6 ps | 82.9 ps at SS, 143 of 565 over (three attempts missed, see `signoff/pending`) | h9b sign-off | not built |
@@ -75,7 +77,7 @@ Open, each with its figure in `signoff/pending`: the partition's port registers 
 (three attempts missed, a fourth aims at the right reference) and its clock-pin slew at TT; the top's clock on M8
 with its spacing markers, its port-register skew, clock-pin slew and transition (each met at global route by the
 trunk, routed in t11 without a sign-off yet), its shift-mode hold at one scan input; the top's levels check; flat
-timing; the top's untimed nets; revision B0, whose full route of the partition has not finished.
+timing; the top's untimed nets; revision B0 (partition routed, sign-off failing on frozen, electrical and slack; top not started).
 
 ## Tools
 
