@@ -20,8 +20,9 @@ Not signed off. The last whole `make signoff` is still runs h7 and t8 (scripts o
 the extracted wires, and `signoff run` on h9b passes every check but two. The clocks check stays open on the port-register
 window and on a clock-pin slew at TT, and the electrical failure of that run is only the stale pending row, removed since.
 The port-register window turned out to count from the mean of all registers, which none of the three attempts so far
-aimed at. The top (run t11) is routed with the clock trunk on the partition views of h9 and is in its hold stage; it has
-no sign-off yet. Revision B0's ECO on h9 changed 0.23% of the partition's instances and routed to 0 markers, and its
+aimed at. The top (run t11, on the partition views of h9) routes with the clock trunk to 0 violations and no
+wire on M8; after its hold stage and a full route along the guides, setup is +2.6 ps and hold -6.8 ps on the fill
+inputs, and that route put 68 um on M8, which the stage's script no longer allows. The top has no sign-off yet. Revision B0's ECO on h9 changed 0.23% of the partition's instances and routed to 0 markers, and its
 sign-off fails on three causes that the run record names (a gated clock sized as a signal, long nets only sized, a
 4.4 ps setup loss); the B0 top is not started.
 The partition's figures come from run h9b with the scripts of commit 49571f3. The table gives, for each target, the
