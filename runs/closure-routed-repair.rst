@@ -177,8 +177,55 @@ but setup fell to -97.7 ps (h9 -52.2 ps), with about 14 trim buffers and
 several larger drivers in the congested north band, and hold to -44.1 ps on a
 scan path behind another weak repeater. It balanced round the port registers'
 own mean and moved them later, so against sign-off's reference it would have
-missed by more. It was not detail-routed and is not adopted. The fourth
-attempt targets the all-register mean.
+missed by more. It was not detail-routed and is not adopted.
+
+Fourth attempt, against the mean of all registers
+-------------------------------------------------
+
+The fourth attempt measures as sign-off does (5,422 flop clock pins, clock
+gates and macros left out) and replaces the tree stage's port balance with
+four steps: the long-wire repeaters above late groups are sized up (23 clock
+buffers to BUFx12f or BUFx16f), six buffers move up one level past a
+repeater (two repeaters are left without loads and removed), one register
+moves to a nearby clock net, and five early groups get a BUFx2. On h9's
+placement, at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - h9
+     - Fourth attempt
+   * - Tree
+     - Port registers, worst from the all-register mean
+     - 66.2 ps (526.0 to 587.7 ps, mean 521.5 ps)
+     - 16.0 ps (497.6 to 528.6 ps, mean 513.6 ps)
+   * - After the tree repair
+     - Setup / hold
+     - -5.3 / +18.0 ps
+     - -3.9 / +19.2 ps
+   * - Global route
+     - Port registers, worst from the all-register mean
+     - 81.7 ps, 226 of 562 over 55.6 ps
+     - 50.2 ps, none over 55.6 ps, 24 over 30 ps
+   * - Global route, after repair
+     - Setup WNS / TNS, hold
+     - -52.2 / -3,554 ps, +18.8 ps
+     - -63.4 / -8,841 ps, +19.3 ps
+
+The h9 figures at the tree stage and at global route were computed from
+the third attempt's dumps of h9's databases. The five worst registers at
+global route sit on one south-west leaf behind a repeater that the attempt
+moved onto a 57 um net, which global route reads 30 ps later than the tree
+stage did. The setup loss is what the target costs: input budgets count from
+the mean, and the port registers now capture about 47 ps earlier than in h9.
+A variant with bypasses capped at 50 um congested global route (50 extra
+iterations, worst 90.2 ps, setup -89.2 ps) and was dropped. The attempt was
+not detail-routed or signed off, and FF, TT and the clock-pin slew at TT were
+not read. It is the first attempt inside the window at global route, with
+5 ps to spare; the next step keeps only the resizes in the south band and
+takes it through routing.
 
 Top on the clock trunk (runs t10 and t11)
 -----------------------------------------

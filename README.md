@@ -19,8 +19,8 @@ Not signed off. The last whole `make signoff` is still runs h7 and t8 (scripts o
 (runs h9 and h9b, `runs/closure-routed-repair.rst`): its repair stage on the routed layout now fixes transitions against
 the extracted wires, and `signoff run` on h9b passes every check but two. The clocks check stays open on the port-register
 window and on a clock-pin slew at TT, and the electrical failure of that run is only the stale pending row, removed since.
-The port-register window turned out to count from the mean of all registers, which none of the three attempts so far
-aimed at. The top (run t11, on the partition views of h9) routes with the clock trunk to 0 violations and no
+The port-register window turned out to count from the mean of all registers, which none of the first three attempts
+aimed at; a fourth that does is inside the window at global route (50.2 ps) and has not been routed. The top (run t11, on the partition views of h9) routes with the clock trunk to 0 violations and no
 wire on M8; after its hold stage and a full route along the guides, setup is +2.6 ps and hold -6.8 ps on the fill
 inputs, and that route put 68 um on M8, which the stage's script no longer allows. The top has no sign-off yet. Revision B0's ECO on h9 changed 0.23% of the partition's instances and routed to 0 markers, and its
 sign-off fails on three causes that the run record names (a gated clock sized as a signal, long nets only sized, a
@@ -43,7 +43,7 @@ newest measured figure and its run.
 | sau_head router and deck markers | 0 | 0 and 0; LVS passes | h9b sign-off | 0 router markers, LVS passes (B0 on h9) |
 | sau_top router and deck markers | 0 | 0 router; 8 M8 spacing markers from the clock on M8; LVS passes (t11 with the trunk: 0 router violations before its hold stage, deck not run) | t8, t11 | not built |
 | sau_head static drop (partition share) | 0.5% | VDD 0.407%, VSS 0.418% | h9b sign-off | not built |
-| sau_head port registers from the mean of all registers | 55.6 ps | 82.9 ps at SS, 143 of 565 over (three attempts missed, see `signoff/pending`) | h9b sign-off | not built |
+| sau_head port registers from the mean of all registers | 55.6 ps | 82.9 ps at SS, 143 of 565 over (fourth attempt: 50.2 ps at global route, see `signoff/pending`) | h9b sign-off | not built |
 | sau_head clock-pin slew at TT | 60 ps | 74.4 ps on 110 of 5,422 pins | h9b sign-off | not built |
 | sau_top setup at SS, routed | WNS 0 | +13.8 ps (t11 with the clock trunk, routed: +30.1 ps after the threshold swap, before its hold stage) | t8, t11 | not built |
 | sau_top power | none set | 377.45 mW (TT, workload; partition 46.09 mW) | t8 | |
@@ -75,7 +75,7 @@ At the partition, setup, hold, transitions, routing, the kit's deck, LVS, the IR
 simulations pass in `signoff run` (h9b).
 
 Open, each with its figure in `signoff/pending`: the partition's port registers against the mean of all registers
-(three attempts missed, a fourth aims at the right reference) and its clock-pin slew at TT; the top's clock on M8
+(three attempts missed; a fourth, against the right reference, is inside the window at global route, not yet routed) and its clock-pin slew at TT; the top's clock on M8
 with its spacing markers, its port-register skew, clock-pin slew and transition (each met at global route by the
 trunk, routed in t11 without a sign-off yet), its shift-mode hold at one scan input; the top's levels check; flat
 timing; the top's untimed nets; revision B0 (partition routed, sign-off failing on frozen, electrical and slack; top not started).
