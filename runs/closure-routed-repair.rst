@@ -301,6 +301,25 @@ wire there. Both its layer ranges now end at M7 as in the first route, so t11's
 hold-stage database breaks the top's layer limit and is not the one to sign
 off; the next run of the stage starts from the corrected script.
 
+``signoff run signoff/sau_top.toml -j 6`` on that top (final database and
+views made from it, partition views and GDS of h9) was still running when
+this record was last written. Of the checks it had finished, lock, size,
+structure, design, placement, equiv, parasitics, corners, grid, bench,
+macros, power, coverage and rtl passed, and three did not:
+
+.. code-block:: text
+
+   FAIL crossings   unlisted/func: 48 crossings with no [[crossing]] entry: u_head0.out_scale[31]
+                    (asynchronous) to g_slice[0].u_slice.u_out_stage.spare_data[31] (clk), ...
+   FAIL electrical  pending/*: nothing fails under the pending row sau_top:electrical: remove the row
+   OPEN slack       hold/func/FF: -0.006787 ns, fill_addr[3] to fill_addr_q[3]$_DFF_P_/D; 7 of 15877 endpoints miss
+
+The 48 crossings are the partition outputs that synthesis now ties to 0, which
+the partition's timing view gives no clock. They are listed as static in both
+top configurations with that reason, and ``--only crossings`` then passed (7 of
+7). Every electrical item passes with the trunk, so the ``sau_top:electrical``
+row is removed. The hold miss is the one the stage left.
+
 Revision B0 on h9
 -----------------
 
@@ -357,7 +376,10 @@ start:
    PASS lock, placement, grid, size, structure, design, equiv, crossings, lvs, coverage,
         parasitics, corners, bench, routing, macros (and the checks below, as far as read)
 
-Three causes come out of it. B0's driver sizing took the gated clock of the
+The whole run ended ``SIGNOFF FAIL sau_head_b0``: 25 checks passed, and frozen,
+slack, electrical, clocks (A0's port-register window and clock-pin slew, 93 of
+565 port registers over) and record (no B0 figures recorded yet) failed.
+Hold passed at +7.8 ps. Three causes come out of it. B0's driver sizing took the gated clock of the
 gather's stage B for a signal net, because it tells clock nets by the
 database's signal type, which the gated branches do not carry, so it sized
 two tree buffers and buffered two tree nets; it must ask the timer whether a
