@@ -51,7 +51,7 @@ newest measured figure and its run.
 | sau_top top routing layer | M7 | 154 clock nets on M8 (t11 with the trunk: no wire on M8 after detailed routing) | t8, t11 | not built |
 | sau_top port-register skew | 55.6 ps | 123.6 ps (within 20.8 ps of the mean at global route with the trunk, t9) | t8, t9 | not built |
 | sau_top clock-pin slew at TT | 60 ps | 68.3 ps on 16 pins (52.9 ps at global route with the trunk, t9) | t8, t9 | not built |
-| sau_top transition | 150 ps (B0: 110 ps) | 2 pins over, worst 178.3 ps | t8 | 99 pins over 110 ps at SS on t8 |
+| sau_top transition | 150 ps (B0: 110 ps) | 0 pins over with the clock trunk (t8: 2 over, worst 178.3 ps) | t11 sign-off | 99 pins over 110 ps at SS on t8 |
 | sau_top static drop (top share) | 2.5% | VDD 2.276%, VSS 2.295% | t8 | not built |
 | Static drop of both levels added | at most 3% | VDD 2.733%, VSS 2.729% | `make ir-sum`, h7 and t8 | not built |
 | Flat timing across the levels | slack 0 | setup +15.3 ps; hold -58.6 ps (shift, SS), -6.0 ps (func, FF) | `make flat-timing`, h7 and t8 | not built |
@@ -75,10 +75,12 @@ At the partition, setup, hold, transitions, routing, the kit's deck, LVS, the IR
 simulations pass in `signoff run` (h9b).
 
 Open, each with its figure in `signoff/pending`: the partition's port registers against the mean of all registers
-(three attempts missed; a fourth, against the right reference, is inside the window at global route, not yet routed) and its clock-pin slew at TT; the top's clock on M8
-with its spacing markers, its port-register skew, clock-pin slew and transition (each met at global route by the
-trunk, routed in t11 without a sign-off yet), its shift-mode hold at one scan input; the top's levels check; flat
-timing; the top's untimed nets; revision B0 (partition routed, sign-off failing on frozen, electrical and slack; top not started).
+(three attempts missed; a fourth, against the right reference, is inside the window at global route, not yet
+routed) and its clock-pin slew at TT; the top's layer limit and deck markers (the trunk keeps the first route off
+M8, t11's hold stage put 68 um there, fixed in the script since), its port-register skew and clock-pin slew, its
+hold on the fill inputs (-6.8 ps on 7 endpoints in t11); the top's levels check; flat timing; the top's untimed
+nets; revision B0 (partition routed, sign-off failing on frozen, electrical and slack; top not started). The top's
+transition is met with the trunk.
 
 ## Tools
 
