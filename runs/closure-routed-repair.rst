@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Repair on the routed layout and the first new sign-off
-=====================================================
+======================================================
 
 This record takes run h9 (the partition on the fixed outline) from its routed
 database to a final database, its views and a whole ``signoff run``, and takes

@@ -265,3 +265,58 @@ routing.
      -
      -
      - Fixed outline, constant folding, clocks and hold
+   * - h9 (final)
+     - sau_head, fixed outline
+     - hold stage with ``repair_design``, final, views, ``signoff run``
+     - +1.1
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 6,528.4
+     - 0.22% added or moved by B0's ECO; 78 violations over 110 ps
+     - Repair on the routed layout and the first new sign-off
+   * - h9b
+     - sau_head, fixed outline
+     - h9's swap database, transitions split and sized on extracted wires, hold, ECO route, ``signoff run``
+     - +17.9
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 6,541.6
+     -
+     - Repair on the routed layout and the first new sign-off
+   * - t10
+     - sau_top, h9's tree as the partition view
+     - routed, threshold swap, hold stage (stopped)
+     - +19.6
+     - 0
+     - -35.8 before the hold stage
+     - 0
+     - 0 after the first route
+     -
+     -
+     - Repair on the routed layout and the first new sign-off
+   * - t11
+     - sau_top, h9's final views
+     - routed, threshold swap, hold stage with a full route, final, views, ``signoff run`` (partial)
+     - +2.6
+     - 0
+     - -6.8 (7 endpoints)
+     - 0
+     - 0 (68 um on M8)
+     -
+     -
+     - Repair on the routed layout and the first new sign-off
+   * - B0 on h9
+     - sau_head, revision B0
+     - ECO in both modes, full route, final, views, ``signoff run``
+     - -4.4
+     - -12.9
+     - +7.8
+     - 0
+     - 0
+     - 6,548.5
+     - 0.23% added or moved
+     - Repair on the routed layout and the first new sign-off
