@@ -318,7 +318,29 @@ The 48 crossings are the partition outputs that synthesis now ties to 0, which
 the partition's timing view gives no clock. They are listed as static in both
 top configurations with that reason, and ``--only crossings`` then passed (7 of
 7). Every electrical item passes with the trunk, so the ``sau_top:electrical``
-row is removed. The hold miss is the one the stage left.
+row is removed. The hold miss is the one the stage left. Of the checks that
+finished later, exceptions and sdc passed and four did not:
+
+.. code-block:: text
+
+   FAIL ir          drop/VSS: 2.6339 % (at most 2.5), 18.4 mV at u_head6 (678.798, 126.729)
+   OPEN clocks      port_skew/func/SS/clk: 0.090755 ns (at most 0.05555), g_slice[1].u_slice/head_score_data[2]
+                    at 1.06, mean 0.9695; 295 of 3208 port registers over
+                    slew/func/TT: 60.453 ps (at most 60), g_slice[6] head_fill_data[112] CLK; 4 of 7096 pins over
+   FAIL constrained endpoints/func: 24 endpoints are unconstrained: g_slice[0].u_slice/u_out_stage/spare_data[31] D, ...
+   OPEN routing     top_layer: 31 nets above M7, clock nets on M8 (the hold stage's route)
+
+The 24 unconstrained endpoints are the output stages' spare registers that the
+tied partition outputs feed (bits 31, 57 and 58 of each), which the timer
+leaves without an arrival; the top's constraints or the partition's view must
+give them one. The M8 nets come from the hold stage's layer setting fixed
+above. The top's share of the VSS drop rose from 2.295% (t8) to 2.634% on the
+new outline, at partition 6, which has not been looked into. The port
+registers' window counts from the mean of all the top's registers, as at the
+partition, and the trunk's trim balanced them round their own mean.
+The ir and constrained failures have no pending row yet. They are listed in
+the README and go on the pending list with the top's next sign-off, on h9b's
+views.
 
 Revision B0 on h9
 -----------------

@@ -49,10 +49,10 @@ newest measured figure and its run.
 | sau_top power | none set | 377.45 mW (TT, workload; partition 46.09 mW) | t8 | |
 | sau_top hold | 0 | -54.3 ps (shift, SS, one scan input); t11 routed: -39.2 ps on the fill and score inputs, -2.8 ps left by the hold stage before its route | t8, t11 | 1 endpoint at -1.4 ps (func, FF) on t8 |
 | sau_top top routing layer | M7 | 154 clock nets on M8 (t11 with the trunk: no wire on M8 after detailed routing) | t8, t11 | not built |
-| sau_top port-register skew | 55.6 ps | 123.6 ps (within 20.8 ps of the mean at global route with the trunk, t9) | t8, t9 | not built |
-| sau_top clock-pin slew at TT | 60 ps | 68.3 ps on 16 pins (52.9 ps at global route with the trunk, t9) | t8, t9 | not built |
+| sau_top port registers from the mean of all registers | 55.6 ps | 90.8 ps at SS, 295 of 3,208 over (t8: 123.6 ps) | t11 sign-off | not built |
+| sau_top clock-pin slew at TT | 60 ps | 60.5 ps on 4 pins (t8: 68.3 ps on 16) | t11 sign-off | not built |
 | sau_top transition | 150 ps (B0: 110 ps) | 0 pins over with the clock trunk (t8: 2 over, worst 178.3 ps) | t11 sign-off | 99 pins over 110 ps at SS on t8 |
-| sau_top static drop (top share) | 2.5% | VDD 2.276%, VSS 2.295% | t8 | not built |
+| sau_top static drop (top share) | 2.5% | VSS 2.634% at partition 6 (t8: VDD 2.276%, VSS 2.295%) | t11 sign-off | not built |
 | Static drop of both levels added | at most 3% | VDD 2.733%, VSS 2.729% | `make ir-sum`, h7 and t8 | not built |
 | Flat timing across the levels | slack 0 | setup +15.3 ps; hold -58.6 ps (shift, SS), -6.0 ps (func, FF) | `make flat-timing`, h7 and t8 | not built |
 | Nets without a transition | none with more than one load | partition: pass (97 nets, each a tie or one load); top: 3 on t8 | `make untimed-nets` on h9b, t8 | |
@@ -79,8 +79,9 @@ Open, each with its figure in `signoff/pending`: the partition's port registers 
 routed) and its clock-pin slew at TT; the top's layer limit and deck markers (the trunk keeps the first route off
 M8, t11's hold stage put 68 um there, fixed in the script since), its port-register skew and clock-pin slew, its
 hold on the fill inputs (-6.8 ps on 7 endpoints in t11); the top's levels check; flat timing; the top's untimed
-nets; revision B0 (partition routed, sign-off failing on frozen, electrical and slack; top not started). The top's
-transition is met with the trunk.
+nets; the top's VSS drop share (2.634% against 2.5% in t11) and 24 output-stage spare registers that the partitions'
+tied outputs leave unconstrained (t11 sign-off, no pending row yet); revision B0 (partition routed, sign-off failing on
+frozen, electrical and slack; top not started). The top's transition is met with the trunk.
 
 ## Tools
 
