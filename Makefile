@@ -45,11 +45,11 @@ $(HEAD_STAMPS)/report.hash: FORCE
 $(HEAD_STAMPS)/scan_enable.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_head/scan_enable.tcl $(HEAD_BACK)
 $(HEAD_STAMPS)/cts.hash: FORCE
-	@flow/stamp.sh $@ flow/sau_head/cts.tcl flow/port_balance.tcl $(HEAD_BACK)
+	@flow/stamp.sh $@ flow/sau_head/cts.tcl flow/port_balance.tcl flow/port_tree.tcl $(HEAD_BACK)
 $(HEAD_STAMPS)/cts_repair.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_head/cts_repair.tcl $(HEAD_BACK)
 $(HEAD_STAMPS)/global_route.hash: FORCE
-	@flow/stamp.sh $@ flow/sau_head/global_route.tcl $(HEAD_BACK)
+	@flow/stamp.sh $@ flow/sau_head/global_route.tcl flow/port_balance.tcl flow/port_tree.tcl $(HEAD_BACK)
 $(HEAD_STAMPS)/detail_route.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_head/detail_route.tcl $(HEAD_BACK)
 $(HEAD_STAMPS)/eco.hash: FORCE

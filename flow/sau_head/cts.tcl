@@ -189,11 +189,28 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 
 # Port registers
-# The tree above spread the partition's registers on port paths from 447 to
-# 605 ps at SS (run h5, 568 registers), and routing moved them further.
-# flow/port_balance.tcl brings each group to within 20 ps of their mean.
+# The sign-off holds every port register within 55.6 ps of the mean clock
+# arrival of all registers. The tree above leaves the output registers near
+# that mean and the north band's input registers up to 70 ps late, behind
+# chains of weak long-wire repeaters (run h9). Those chains are strengthened
+# and shortened, and the stragglers are moved to nearby nets or delayed, aiming
+# at 15 ps. Note that global route reads the south-west branch, whose
+# repeater is bypassed over 57 um, more than 30 ps later than this estimate.
 source flow/port_balance.tcl
-balance_port_registers clk {clk scan_en test_mode scan_in*} 20.0 3 40
+source flow/port_tree.tcl
+set register_pins [register_clock_pins]
+set port_pins [port_register_clock_pins clk {clk scan_en test_mode scan_in*}]
+report_port_offsets $register_pins $port_pins 30.0 "after the tree"
+strengthen_port_branches $register_pins $port_pins 30.0 15.0 45.0
+bypass_port_repeaters $register_pins $port_pins 30.0 15.0 45.0
+strengthen_port_branches $register_pins $port_pins 30.0 15.0 45.0
+detailed_placement
+estimate_parasitics -placement
+move_port_registers $register_pins $port_pins 15.0 20.0 20 45.0
+delay_early_port_registers $register_pins $port_pins 30.0 15.0
+detailed_placement
+estimate_parasitics -placement
+report_port_offsets $register_pins $port_pins 30.0 "after the branch work"
 
 # Register clock arrivals at SS
 set arrivals [lmap pin [all_registers -clock_pins -edge_triggered] {get_property $pin arrival_max_rise}]

@@ -23,6 +23,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# Port registers on global-route parasitics
+source flow/port_balance.tcl
+source flow/port_tree.tcl
+set register_pins [register_clock_pins]
+set port_pins [port_register_clock_pins clk {clk scan_en test_mode scan_in*}]
+report_port_offsets $register_pins $port_pins 30.0 "at global route"
+
 # Transitions and hold
 # Plain repair_design: with a 30% slew margin here (run h5) it added 4,863
 # buffers and took setup from -123.6 to -300.0 ps at SS. The ECO revision's
@@ -53,6 +60,7 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+report_port_offsets $register_pins $port_pins 30.0 "after repair"
 
 name_port_nets
 write_db build/sau_head/5_grt.odb

@@ -128,9 +128,7 @@ if {[llength $new_cells] || [llength $resized_cells]} {
   check_placement -verbose
 
   # ECO route
-  # Every net on a new or resized cell loses its old wire and is routed again
-  # from new guides. The router starts from the other nets' wires but still
-  # works over the whole partition in each iteration.
+  # Every net on a new or resized cell loses its old wire and gets new guides.
   set touched {}
   foreach inst [concat $new_cells $resized_cells] {
     foreach iterm [$inst getITerms] {
@@ -148,6 +146,17 @@ if {[llength $new_cells] || [llength $resized_cells]} {
     }
   }
   global_route -end_incremental -congestion_report_file build/sau_head/reports/5_hold_congestion.rpt
+
+  # Every other net routed again along its guides
+  # With the old wires kept, h10's ECO route stopped in its first pass with
+  # DRT-1231 at u_gather/staged_a[33]'s SE pin, as the top's and revision B0's
+  # routes had. Without old wires each pin is reached from its access points,
+  # as in the first route, and each net keeps its saved guides.
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   detailed_route \
     -droute_end_iter 12 \
     -output_drc build/sau_head/reports/5_hold_drc.rpt \
