@@ -3,7 +3,8 @@
 B0_HEAD = build/sau_head_b0
 B0_TOP = build/sau_top_b0
 B0_OPENROAD = openroad -exit -no_init -no_splash -threads 4
-B0_SESSION = flow/b0/session.tcl flow/b0/changes.tcl flow/b0/eco_steps.tcl flow/b0/margins.sdc
+B0_SESSION = flow/b0/session.tcl flow/b0/changes.tcl flow/b0/eco_steps.tcl flow/b0/margins.sdc flow/slew_repair.tcl \
+  flow/vt_swap.tcl
 B0_HEAD_A0 = build/sau_head/6_final.odb build/sau_head/views/sau_head_slow.spef build/sau_head/views/sau_head_fast.spef
 B0_TOP_A0 = build/sau_top/6_final.odb build/sau_top/6_final.spef
 
@@ -172,6 +173,11 @@ b0-test-checks: $(B0_HEAD)/6_final.odb
 	if MEASURE_DB=$(B0_TESTS)/hold_cells.odb $(B0_CHECK) flow/measure/hold_buffer_share.tcl >> $(B0_TESTS)/hold_cells.log 2>&1; then \
 	  echo "hold_buffer_share passed 9% of delay cells"; exit 1; fi
 	grep "^hold_buffer_share_sau_head .* FAIL" $(B0_TESTS)/hold_cells.log
+	if B0_LEVEL=head B0_MODE=func B0_DB=build/sau_head/6_final.odb TEST_OUT=$(B0_TESTS)/clock_guard \
+	  $(B0_OPENROAD) tests/b0/clock_guard.tcl > $(B0_TESTS)/clock_guard.log 2>&1; then \
+	  echo "the ECO's clock-tree guard passed a sized clock buffer"; exit 1; fi
+	grep "clock-tree cells or clock nets of sau_head changed" $(B0_TESTS)/clock_guard.log
+	test ! -f $(B0_TESTS)/clock_guard/5_eco_func.odb
 
 # Sign-off of both B0 levels, the partition first, since the top's levels check reads its run
 b0-signoff:

@@ -1,11 +1,29 @@
 # Revision B0 repair steps on a routed A0 database, sourced by each level's ECO stage
 #
 # The level's stage sets design, mode, a0_path, spef and out. Each pass
-# repairs transitions and hold in its own mode. Timing uses A0's extracted
+# repairs transitions, setup and hold in its own mode. Timing uses A0's extracted
 # parasitics, so a net that an earlier pass split keeps its old annotation
 # until B0 is routed and extracted again.
 
 set block [ord::get_db_block]
+set slow_corner [lindex $corners 0]
+
+# Clock-tree cells and the pins of every clock net
+proc clock_tree_state {} {
+  set state {}
+  foreach net [sta::find_all_clk_nets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+      if {[$iterm isOutputSignal]} {
+        dict set state cell:[$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      }
+    }
+    dict set state net:[$net getName] [lsort $pins]
+  }
+  return $state
+}
 
 # A0 instances, for the change count
 set a0_db [odb::dbDatabase_create]
@@ -23,13 +41,59 @@ global_route -start_incremental
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+set clock_tree [clock_tree_state]
 
-# Transitions, by sizing and then by buffers
-# Each mode's case analysis opens other arcs, so both passes repair them.
-repair_design -slew_margin 0 -cap_margin 0 -verbose
+# Transitions
+# Each mode's case analysis opens other arcs, so both passes repair them. As
+# in A0's repair stage, failing nets whose loads lie more than 20 um from the
+# driver get a buffer halfway and the rest a larger driver, timed on the
+# extracted wires. The nets that this splits are timed without wires until B0
+# is routed, so the repair aims at 100 ps, 10 ps inside the limit, which the
+# margins file then sets back. Clock nets are left alone.
+report_check_types -max_slew -violators -digits 1
+set_max_transition 100 [current_design]
+buffer_long_nets $slow_corner b0 20
 foreach corner $corners {
-  upsize_slow_drivers $corner
+  upsize_slow_drivers $corner b0
 }
+
+# Slew buffers sized to their driver
+# A driver with no larger size gets a BUFx12f, whose input alone can load a
+# weak driver (an HB delay cell, an OA21x2) over the limit. Such a buffer takes
+# the largest size at which both its input net and its own net pass. The new
+# nets have no wires yet, so a small buffer would pass here and fail once routed.
+set buffer_sizes {BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
+foreach corner $corners {
+  dict for {pin slew} [slew_failures $corner] {
+    if {![string match *b0_slew_buffer*/A $pin]} {
+      continue
+    }
+    set inst [get_cells -of_objects [get_pins $pin]]
+    set input_net [get_nets -of_objects [get_pins $pin]]
+    set output_net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+    set original [get_property $inst ref_name]
+    foreach size $buffer_sizes {
+      replace_cell $inst ${size}_ASAP7_75t_R
+      if {![net_over_limit $input_net $corner] && ![net_over_limit $output_net $corner]} {
+        break
+      }
+    }
+    if {[net_over_limit $input_net $corner] || [net_over_limit $output_net $corner]} {
+      replace_cell $inst $original
+    }
+    puts "b0_slew_buffer [get_full_name $inst] $original -> [get_property $inst ref_name]"
+  }
+}
+read_sdc flow/b0/margins.sdc
+report_check_types -max_slew -violators -digits 1
+report_worst_slack -max -digits 1
+
+# Setup after the new buffers
+# The ECO times its new nets without wires, and B0's route on h9 read 13 ps
+# below the ECO's estimate, so every path within 25 ps is swapped to LVT.
+source flow/vt_swap.tcl
+swap_thresholds $slow_corner 25 12
+report_worst_slack -max -digits 1
 
 # Hold with delay cells
 # The HB cells give the most delay for one instance, so they are let back in
@@ -118,12 +182,31 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -violators -digits 1
 
-# Added or moved instances stay within 2% of A0's
-# A pass over the limit is kept under another name for a look, never as the stage's result.
+# Added or moved instances stay within 2% of A0's, and the clock tree as A0 left it
+# A pass that breaks either is kept under another name for a look, never as the stage's result.
 name_port_nets
 file mkdir $out
+set clock_changes 0
+set clock_tree_after [clock_tree_state]
+dict for {key value} $clock_tree {
+  if {![dict exists $clock_tree_after $key] || [dict get $clock_tree_after $key] ne $value} {
+    puts "b0_clock_tree $design $mode changed $key"
+    incr clock_changes
+  }
+}
+foreach key [dict keys $clock_tree_after] {
+  if {![dict exists $clock_tree $key]} {
+    puts "b0_clock_tree $design $mode added $key"
+    incr clock_changes
+  }
+}
+puts "b0_clock_tree $design $mode: [dict size $clock_tree] cells and nets, $clock_changes changed"
 if {![report_changes ${design}_$mode $a0 $after 2.0]} {
   write_db $out/5_eco_${mode}_rejected.odb
   error "more than 2% of $design's instances added or moved"
+}
+if {$clock_changes > 0} {
+  write_db $out/5_eco_${mode}_rejected.odb
+  error "$clock_changes clock-tree cells or clock nets of $design changed"
 }
 write_db $out/5_eco_$mode.odb

@@ -53,77 +53,13 @@ proc hold_failures {corner} {
   return $pins
 }
 
-# Pins whose transition is over the SDC's limit at one corner
-proc slew_failures {corner} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -corner $corner -max_count 1000000
-  set text [sta::redirect_string_end]
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[string match "*VIOLATED*" $line]} {
-      dict set pins [lindex $line 0] [lindex $line 2]
-    }
-  }
-  return $pins
-}
+# Transition repair on extracted wires, as A0's repair stage does it
+source flow/slew_repair.tcl
 
-# Drivers that repair_design leaves over the limit
-# The resizer skips nets that the timer holds constant (tie cells through kept
-# hierarchy) and never sizes scan flops, which are kept out of its cell list.
-# Such drivers are sized here, one drive strength at a time until the net
-# passes, and a buffer goes after a driver that has no larger size left.
-proc upsize_slow_drivers {corner} {
-  set drivers {}
-  dict for {pin slew} [slew_failures $corner] {
-    set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
-    if {$net eq ""} {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      dict set drivers [get_full_name $driver] $net
-    }
-  }
-  dict for {driver net} $drivers {
-    set inst [get_cells -of_objects [get_pins $driver]]
-    set cell [get_property $inst ref_name]
-    if {![regexp {^(.+)x([0-9p]+)(f?)(_ASAP7_75t_[RLS]+)$} $cell -> function drive flavour suffix]
-        || [string match ICG* $function] || [is_clock_net $net]} {
-      continue
-    }
-    set sizes {}
-    foreach lib_cell [get_lib_cells -quiet */${function}x*$suffix] {
-      set name [get_name $lib_cell]
-      if {[regexp "^${function}x(\[0-9\]+)f?$suffix\$" $name -> strength] && $strength > [string map {p .} $drive]} {
-        lappend sizes [list $strength $name]
-      }
-    }
-    foreach size [lsort -index 0 -real -unique $sizes] {
-      replace_cell $inst [lindex $size 1]
-      if {![dict exists [slew_failures $corner] $driver] && ![net_over_limit $net $corner]} {
-        break
-      }
-    }
-    # The database appends a number that makes each name unique
-    if {[net_over_limit $net $corner]} {
-      insert_buffer -net $net -buffer_cell BUFx12f_ASAP7_75t_R -buffer_name b0_slew_buffer -net_name b0_slew_net
-    }
-    puts "b0_upsize $driver $cell -> [get_property $inst ref_name]"
-  }
-}
-
-proc net_over_limit {net corner} {
-  set failures [slew_failures $corner]
-  foreach pin [get_pins -quiet -of_objects $net] {
-    if {[dict exists $failures [get_full_name $pin]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
+# Redefined to ask the timer's clock network, because A0's name lookup misses tree nets whose names carry an escaped divider (u_gather's gated clock)
 proc is_clock_net {net} {
-  set db_net [[ord::get_db_block] findNet [get_full_name $net]]
-  return [expr {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"}]
+  set db_net [sta::sta_to_db_net $net]
+  return [expr {$db_net ne "NULL" && $db_net in [sta::find_all_clk_nets]}]
 }
 
 # The A0 levels' routing layers, as their global route set them
