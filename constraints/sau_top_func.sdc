@@ -57,6 +57,14 @@ set output_ports [get_ports {out_valid[*] out_data[*] out_weight[*] out_half[*] 
 set_output_delay {*}$core_outside -max 450 $output_ports
 set_output_delay {*}$core_outside -min 0 $output_ports
 
+# Tied partition outputs
+# The partition ties out_scale[31], out_weight[14] and out_weight[15] to 0,
+# because a weight is at most 1.0 and out_scale is never negative
+# (specification, Weights and correction), so its timing view has no arc to
+# them. Case analysis holds them at that value, so the output stages' spare
+# registers behind them are constant rather than unconstrained.
+set_case_analysis 0 [get_pins {u_head*/out_scale[31] u_head*/out_weight[14] u_head*/out_weight[15]}]
+
 # AHB-Lite, west edge
 # hresetn is released synchronously to hclk, so it takes the bus budget.
 set ahb_inputs [get_ports {hresetn hsel hwrite hready haddr[*] htrans[*] hsize[*] hburst[*] hprot[*] hwdata[*]}]

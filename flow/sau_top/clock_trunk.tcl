@@ -249,37 +249,6 @@ proc trunk_leaf_nets {} {
   return [lmap net $nets {$net getName}]
 }
 
-# Clock pins of the registers behind a net, through buffers and clock gates
-proc trunk_sinks {net} {
-  set pins {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set nets [lassign $nets current]
-    if {$current eq "NULL"} {
-      continue
-    }
-    foreach iterm [$current getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[string match ICG* [$master getName]]} {
-        lappend nets [[$inst findITerm GCLK] getNet]
-      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {![$master isBlock]} {
-        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $pins
-}
-
-proc trunk_arrival {pin} {
-  return [expr {[get_property [get_pins $pin] arrival_max_rise] * 1.0}]
-}
-
 # Chain lengths against the partitions' register arrival
 # The target is the mean of pin arrival plus the view's insertion at the first
 # corner. Buffers are added or taken at the head of each chain, a delay step at

@@ -105,6 +105,7 @@ check_placement -verbose
 # Results
 estimate_parasitics -placement
 report_partition_clocks $views
+report_port_window "at the tree stage"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

@@ -8,6 +8,7 @@ source flow/sau_top/settings.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source flow/sau_top/clock_balance.tcl
+source flow/port_balance.tcl
 set views {ss build/sau_top/sau_head_ss.lib ff build/sau_top/sau_head_ff.lib}
 
 # Database checks
@@ -32,6 +33,7 @@ read_spef -corner ff build/sau_top/6_final.spef
 
 # Timing
 report_partition_clocks $views
+report_port_window "on the final extraction"
 report_clock_skew
 report_worst_slack -max -digits 1
 report_tns -digits 1

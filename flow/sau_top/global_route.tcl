@@ -8,6 +8,7 @@ source flow/sau_top/settings.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source flow/sau_top/clock_balance.tcl
+source flow/port_balance.tcl
 set views {ss build/sau_top/sau_head_ss.lib ff build/sau_top/sau_head_ff.lib}
 file mkdir build/sau_top/reports
 
@@ -90,6 +91,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 check_clock_layers M7
 report_partition_clocks $views
+report_port_window "at global route"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

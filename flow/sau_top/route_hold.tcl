@@ -1,4 +1,4 @@
-# sau_top hold repair on the routed layout, with an ECO route of the touched nets
+# sau_top clock trim and hold repair on the routed layout, with an ECO route of the touched nets
 
 source flow/sau_top/corners.tcl
 read_liberty -corner ss build/sau_top/sau_head_ss.lib
@@ -13,9 +13,37 @@ read_spef -corner ss build/sau_top/eco/route.spef
 read_spef -corner ff build/sau_top/eco/route.spef
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+source flow/sau_top/clock_balance.tcl
+source flow/port_balance.tcl
+set views {ss build/sau_top/sau_head_ss.lib ff build/sau_top/sau_head_ff.lib}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# Room for new cells
+remove_fillers
+set block [ord::get_db_block]
+set old_cells {}
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] 1
+}
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
+# Clock on the extracted wires
+# Leaf drivers are sized for the clock-pin slew at TT (60 ps, about 0.75 of
+# SS), and the group chains are set against the partitions' registers. Both
+# change the clock after the threshold swap, so setup is repaired again below.
+report_partition_clocks $views
+report_port_window "as routed"
+set resized_cells [repair_clock_leaf_slew ss 65 3]
+set insertion [view_insertion [dict get $views ss]]
+retrim_trunk_chains [expr {([dict get $insertion min] + [dict get $insertion max]) / 2.0}] 4
+report_port_window "after the routed trim"
+
+# Port budgets against the trimmed tree
+read_sdc $::env(TOP_SDC)
 
 # Scan inputs
 # The shift constraints cannot be read beside the functional ones (their port
@@ -27,22 +55,54 @@ unset_path_exceptions -from [get_ports {scan_in[*]}]
 set_false_path -setup -from [get_ports {scan_in[*]}]
 report_checks -path_delay min -corner ss -through [get_ports {scan_in[32]}] -format end
 
-# Room for delay cells
-remove_fillers
-set block [ord::get_db_block]
-set old_cells {}
-foreach inst [$block getInsts] {
-  dict set old_cells [$inst getName] 1
-}
-set_routing_layers -signal M2-M7 -clock M6-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -start_incremental
+# Setup after the clock changes
+source flow/vt_swap.tcl
+swap_thresholds ss 15 12
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # Hold at SS and FF
 # The 5 ps margin covers B0's 10 ps hold uncertainty.
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 5 -verbose
+
+# Input paths that the repair leaves short
+# The repair stops adding delay on some input-port paths and works on others
+# (t11 kept fill_addr_q[3] at -2.8 ps, and the first run of this stage with the
+# routed trim kept fill_data_q[76] at -13.9 ps). Each such endpoint gets a
+# delay cell at its D pin, sized for the miss at FF, where an HB4 takes about
+# 36 ps. A cell goes in only where setup has four times the miss and 20 ps more
+# to spare, since the HB cells are about three times slower at SS.
+set input_delays 0
+for {set round 0} {$round < 3} {incr round} {
+  set short [dict create]
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 5] {
+    set pin [get_property $path_end endpoint]
+    set slack [get_property $path_end slack]
+    set name [get_full_name $pin]
+    if {[get_property [get_property $path_end startpoint] is_port]
+        && (![dict exists $short $name] || [lindex [dict get $short $name] 1] > $slack)} {
+      dict set short $name [list $pin $slack]
+    }
+  }
+  if {![dict size $short]} {
+    break
+  }
+  dict for {name entry} $short {
+    lassign $entry pin slack
+    set miss [expr {5.0 - $slack}]
+    set cell [expr {$miss > 24 ? "HB4xp67" : $miss > 16 ? "HB3xp67" : $miss > 8 ? "HB2xp67" : "HB1xp67"}]
+    if {[get_property $pin slack_max] < 4.0 * $miss + 20.0} {
+      puts "No delay cell at $name: setup [get_property $pin slack_max] ps"
+      continue
+    }
+    insert_buffer -buffer_cell ${cell}_ASAP7_75t_R -load_pins [list $pin] \
+      -buffer_name input_hold -net_name input_hold_net
+    incr input_delays
+  }
+  puts "Input hold round $round: [dict size $short] endpoints under 5 ps, $input_delays delay cells so far"
+}
 set_dont_use $delay_cells
 unset_path_exceptions -setup -from [get_ports {scan_in[*]}]
 set_false_path -from [get_ports {scan_in[*]}]
@@ -53,13 +113,13 @@ foreach inst [$block getInsts] {
     lappend new_cells $inst
   }
 }
-puts "Cells added: [llength $new_cells]"
+puts "Cells added: [llength $new_cells], clock drivers sized: [llength $resized_cells]"
 
-# Delay cells beside their sinks
+# New cells beside their sinks
 # Each new cell goes to the first old cell that its chain drives, so that the
 # delay is in the cell and not in a long wire. Old cells are locked while the
-# new ones are legalized.
-if {[llength $new_cells]} {
+# new and the resized ones are legalized.
+if {[llength $new_cells] || [llength $resized_cells]} {
   foreach inst $new_cells {
     set sink $inst
     while {![dict exists $old_cells [$sink getName]]} {
@@ -85,7 +145,7 @@ if {[llength $new_cells]} {
   }
   set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $old_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $old_cells [$inst getName]] && [$inst getName] ni $resized_cells && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -109,10 +169,10 @@ global_connect
 check_placement -verbose
 
 # ECO route
-# Every net on a new cell gets new guides from the incremental global route.
-if {[llength $new_cells]} {
+# Every net on a new or resized cell gets new guides from the incremental global route.
+if {[llength $new_cells] || [llength $resized_cells]} {
   set touched {}
-  foreach inst $new_cells {
+  foreach inst [concat $new_cells [lmap name $resized_cells {$block findInst $name}]] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -159,6 +219,7 @@ read_spef -corner ff build/sau_top/hold/route.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+report_port_window "after the stage's route"
 foreach corner {ss ff} {
   report_checks -path_delay min -corner $corner -format end -group_path_count 5
 }

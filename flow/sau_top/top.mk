@@ -66,15 +66,15 @@ $(TOP_STAMPS)/cts.hash: FORCE
 $(TOP_STAMPS)/cts_shift.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_top/cts_shift.tcl constraints/sau_top_shift.sdc $(TOP_LATE)
 $(TOP_STAMPS)/groute.hash: FORCE
-	@flow/stamp.sh $@ flow/sau_top/global_route.tcl $(TOP_LATE)
+	@flow/stamp.sh $@ flow/sau_top/global_route.tcl flow/port_balance.tcl $(TOP_LATE)
 $(TOP_STAMPS)/route.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_top/detail_route.tcl
 $(TOP_STAMPS)/eco.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_top/eco_extract.tcl flow/sau_top/eco.tcl flow/vt_swap.tcl $(TOP_LATE)
 $(TOP_STAMPS)/hold.hash: FORCE
-	@flow/stamp.sh $@ flow/sau_top/route_hold.tcl $(TOP_LATE)
+	@flow/stamp.sh $@ flow/sau_top/route_hold.tcl flow/port_balance.tcl flow/vt_swap.tcl $(TOP_LATE)
 $(TOP_STAMPS)/final.hash: FORCE
-	@flow/stamp.sh $@ flow/sau_top/final.tcl $(TOP_LATE)
+	@flow/stamp.sh $@ flow/sau_top/final.tcl flow/port_balance.tcl $(TOP_LATE)
 $(TOP_STAMPS)/gds.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_top/top.mk $(TOP)/sau_head.lef $(HEAD_GDS)
 $(TOP_STAMPS)/route_report.hash: FORCE
@@ -173,7 +173,7 @@ $(TOP)/5_eco.odb: $(TOP)/5_route.odb $(TOP_STAMPS)/eco.hash
 
 eco-top: $(TOP)/5_eco.odb
 
-# Hold repair on the routed layout, with an ECO route of the touched nets
+# Clock trim and hold repair on the routed layout, with an ECO route of the touched nets
 $(TOP)/5_hold.odb: $(TOP)/5_eco.odb $(TOP_STAMPS)/hold.hash
 	$(TOP_OPENROAD) flow/sau_top/route_hold.tcl > $(TOP)/logs/5_hold.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/5_hold.log; exit 1)
