@@ -412,17 +412,17 @@ drops add.
      - 0.5%
      - 3.5 mV
      - its M6 power pins
-     - 0.461%, 0.429% (h7)
+     - 0.400%, 0.418% (h10; h7: 0.461%, 0.429%)
    * - ``sau_top``
      - 2.5%
      - 17.5 mV
      - bump points on M9
-     - 2.276%, 2.295% (t8)
+     - 1.48%, 1.51% (t12 with the denser grid; t8: 2.276%, 2.295%)
    * - Sum
      - 3.0%
      - 21 mV
      -
-     - 2.733%, 2.729% (``make ir-sum`` on h7 and t8)
+     - 2.733%, 2.729% (``make ir-sum`` on h7 and t8, not rerun)
 
 The top's share is analysed with a feed pattern that is an assumption about
 the accelerator's package:
@@ -559,8 +559,8 @@ database is routed and no B0 view exists.
 Known misses
 ============
 
-These stand open on the pending list. Figures are from h7 and t8 unless
-another run is named.
+These stand open on the pending list. The partition's figures are from run
+h10, the top's from t12, which was built on h9b's partition views.
 
 .. list-table::
    :header-rows: 1
@@ -569,60 +569,43 @@ another run is named.
      - Limit
      - Figure
      - State
-   * - Partition port-register skew at SS
-     - 55.6 ps
-     - 94.8 ps, 75 of 568 registers
-     - A port-register sub-tree reached 88.9 ps at global route on h8's
-       placement. Equal-length trunks trimmed on global-route parasitics are
-       next.
    * - Partition transition
      - 150 ps (B0: 110 ps)
-     - 54 pins over, worst 362.7 ps
-     - The two constant nets are folded in synthesis now, not yet signed
-       off.
-   * - Top clock above M7
-     - M7
-     - 154 clock nets on M8, 8 M8 spacing markers
-     - The trunk gives 0 clock nets above M7 at global route (trial on t8's
-       placement), not yet routed.
-   * - Top shift-mode hold
-     - 0
-     - -54.3 ps at SS at ``scan_in[32]``
-     - The routed-layout hold stage gives +95.0 ps before its ECO route
-       (trial on t8).
-   * - Top port-register skew and clock-pin slew
-     - 55.6 ps, 60 ps at TT
-     - 123.6 ps, 68.3 ps on 16 pins
-     - 20.2 ps and 50.4 ps with the trunk at global route (trial on t8's
-       placement).
-   * - Top transition
-     - 150 ps (B0: 110 ps)
-     - 2 pins over, worst 178.3 ps
-     - none at global route with the trunk
+     - 3 pins over, worst 183.4 ps at ``wire12825/A`` (a clock net)
+     - The repair stage leaves clock nets alone and times its own new nets
+       without wires; both need a fix in the stage.
+   * - Top setup on the fill inputs
+     - WNS 0
+     - -9.2 ps on 12 endpoints at SS
+     - The delay cells that meet hold at FF are too slow at SS after the
+       clock trim; smaller cells on paths with hold to spare are next.
+   * - Top deck
+     - no marker
+     - 102 M4.S.2 markers inside the partitions
+     - The partition's own deck run finds none; cause not found.
    * - Top levels check
      - partition PASS
-     - partition OPEN
+     - partition FAIL (transition)
      - follows the partition
+   * - Top on the current partition
+     -
+     - The top has not been built on h10's views.
+     - next run
    * - Flat timing
      - slack 0
      - hold -58.6 ps (shift, SS, ``scan_in[32]``), -6.0 ps (func, FF, out
-       of the partitions)
-     - The 6.0 ps came from derated views, now written without derates.
-       Not rerun.
+       of the partitions), runs h7 and t8
+     - Not rerun since.
    * - Nets without a transition
      - none with more than one load
-     - 99 nets on h7, 3 on t8
-     - constants folded since, not rerun
-   * - Setup on the fixed outline
-     - WNS 0
-     - -52.2 ps at global route before the threshold swap (h8's tree,
-       trial T4)
-     - not routed
+     - partition passes (h10); 3 on the top t8
+     - not rerun on the top
    * - B0
      - SIGNOFF PASS
-     - B0 work list on h7: no hold fail, 95 pins over 110 ps at SS. On t8:
-       one hold fail at -1.4 ps (func, FF), 99 pins over 110 ps.
-     - not routed, not signed off
+     - The ECO on h10 keeps A0's clock tree and adds or moves 0.20% of the
+       partition's instances, but 6 clock pins of A0's tree stay over 110 ps
+       at SS (worst 183.4 ps).
+     - not routed on h10, B0 top not started
 
 Estimates
 =========

@@ -1017,7 +1017,9 @@ M6 straps (horizontal), and its power pins on M6. The M5 straps run over the
 macros and join their M4 supply pins. The top adds stacks through M7 onto the
 partitions' M6 pins, M8 and M9 straps over the whole unit, and the same M1 to
 M6 grid for its own cells. The pitches are set in the power grid scripts to
-meet the shares below.
+meet the shares below. The top's M7 pitch is a tenth of the partition pitch,
+with a VDD and VSS pair centred on every partition, so that each partition's
+M6 pins see the same straps.
 
 The 3% static drop per rail is split between the levels, because their drops
 add. ``signoff ir`` runs at the typical corner, 0.7 V.

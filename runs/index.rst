@@ -320,3 +320,47 @@ routing.
      - 6,548.5
      - 0.23% added or moved
      - Repair on the routed layout and the first new sign-off
+   * - h10b
+     - sau_head, fixed outline
+     - tree stage with the port-register bypasses held to 30 um, global route stopped on overflow
+     -
+     -
+     -
+     - 48
+     -
+     -
+     -
+     - Port-register window at the partition
+   * - h10
+     - sau_head, fixed outline
+     - h9b's placement, port registers balanced round the all-register mean, routed, hold stage with a full route, final, views, ``signoff run``
+     - +11.7
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 6,512.5
+     - B0's ECO: 0.20% added or moved, 6 clock pins over 110 ps that B0 may not change
+     - Port-register window at the partition
+   * - t12
+     - sau_top, h9b's final views
+     - synthesis to final with case analysis on the tied outputs, the new grid and the routed clock trim, ``signoff run``
+     - -9.2 (12 endpoints)
+     - -32.7
+     - +6.4
+     - 0
+     - 0 (102 M4.S.2 deck markers inside the partitions)
+     -
+     -
+     - Top: tied outputs, supply grid and a clock trim on extracted wires
+   * - B0 on h10
+     - sau_head, revision B0
+     - ECO in both modes (not routed)
+     -
+     -
+     - +7.0 (estimated)
+     -
+     -
+     -
+     - 0.20% added or moved (69 added, 79 resized, 26 moved)
+     - Port-register window at the partition
