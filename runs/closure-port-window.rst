@@ -5,12 +5,12 @@ Port-register window at the partition (runs h10, h10b)
 The sign-off holds every register on a port path within 55.6 ps (5% of the
 period) of the mean clock arrival of all the clock's registers at SS, 5,422
 flop clock pins in the partition with the clock gates and macros left out.
-Run h9b's port registers lay 466.7 to 554.4 ps against a mean of 472.5 ps:
+Run h9's port registers lay 466.7 to 554.4 ps against a mean of 472.5 ps:
 their spread fitted the window but the group sat 47 ps late, and the first
 three attempts had balanced them round their own mean. Run h10 is the fourth
 attempt, which aims at the all-register mean, carried from the tree stage to
-a routed and signed-off partition. All stages ran at 8 threads from h9b's
-placement, beside other runs.
+a routed and signed-off partition. h10's stages ran at 8 threads from h9b's
+placement, h10b's at 3, beside other runs.
 
 The tree stage
 --------------
@@ -129,9 +129,10 @@ from ``clkbuf_3_2_0_clk_regs`` (29, 79) to ``wire12825`` (64, 91), 47 um
 apart, that extracts at 29.7 fF of wire: the router took it a long way round,
 and it read 162.4 ps after the first route and 183.4 ps after the hold stage's
 full route. The repair stage never changes a clock net, so it was left. The
-other is ``net9369``, whose halfway buffer (``route_long_buffer19470``) the
-legalizer placed next to one of its three loads, so that it still drives two
-loads 40 um away; the stage times new nets without wires and passed it. Both
+other is ``net9369``, whose halfway buffer (``route_long_buffer19470``) was
+asked for at (52.6, 182.2) and stands at (66, 182), beside one of its three
+loads, so that it still drives two loads 40 um away (where it moved has not
+been traced); the stage times new nets without wires and passed it. Both
 need a fix in the stage: clock nets over the limit sized or split in A0 (where
 the tree may change), and the new nets timed on an estimate. Note also that
 revision B0 reads the same clock net (next section), so A0's tree must meet

@@ -19,7 +19,7 @@ Not signed off. The last whole `make signoff` is still runs h7 and t8 (scripts o
 `runs/closure-port-window.rst`) now has its port registers within 40.0 ps of the mean of all registers at SS (h9b:
 82.9 ps) and its clock-pin slew at TT at 43.6 ps, so its clocks check passes, and `signoff run` passes 27 checks. Its
 electrical check fails on 3 pins over 150 ps (a detoured clock net that the repair stage leaves alone, and a halfway
-buffer that the legalizer put beside a load), where h9b had none. The top (run t12 on h9b's partition views,
+buffer that ended 13 um from its halfway point, beside a load), where h9b had none. The top (run t12 on h9b's partition views,
 `runs/top-constraints-grid-trim.rst`) passes 23 checks with the tied partition outputs under case analysis, a denser
 supply grid (VSS share 1.51%), a clock trim on the extracted wires (port registers -11.8 to +24.6 ps from the mean of
 all registers) and hold met on the fill inputs; it misses setup by 9.2 ps on 12 fill inputs and has 102 M4 deck
