@@ -18,8 +18,8 @@ Not signed off. The last whole `make signoff` is still runs h7 and t8 (scripts o
 `runs/make-signoff.rst`); since then each level has been rebuilt and signed off on its own. The partition (run h10,
 `runs/closure-port-window.rst`) now has its port registers within 40.0 ps of the mean of all registers at SS (h9b:
 82.9 ps) and its clock-pin slew at TT at 43.6 ps, so its clocks check passes, and `signoff run` passes 27 checks. Its
-electrical check fails on 3 pins over 150 ps (a detoured clock net that the repair stage leaves alone, and a halfway
-buffer that ended 13 um from its halfway point, beside a load), where h9b had none. The top (run t12 on h9b's partition views,
+electrical check fails on 3 pins over 150 ps (a detoured clock net that the repair stage leaves alone, and a long-net
+buffer that stands 13 um from its halfway point, beside a load), where h9b had none. The top (run t12 on h9b's partition views,
 `runs/top-constraints-grid-trim.rst`) passes 23 checks with the tied partition outputs under case analysis, a denser
 supply grid (VSS share 1.51%), a clock trim on the extracted wires (port registers -11.8 to +24.6 ps from the mean of
 all registers) and hold met on the fill inputs; it misses setup by 9.2 ps on 12 fill inputs and has 102 M4 deck
@@ -27,7 +27,7 @@ markers inside the partitions, cause not yet found. The top has not been built o
 keeps the clock tree as A0 left it (0.20% of the partition's instances on h10) but cannot fix 6 clock pins over 110 ps
 on A0's tree; its route did not run on h10, and the B0 top is not started.
 The partition's figures come from run h10 with the scripts of commit 8507716, the top's from t12 with those of
-commit 8f8e9d5. The table gives, for each target, the newest measured figure and its run.
+commit 8f8e9d5 (one comment in its hold stage changed after the run). The table gives, for each target, the newest measured figure and its run.
 
 | Target | Limit | A0, measured | Run | B0 (110 ps transition, 10 ps hold uncertainty) |
 |---|---|---|---|---|
