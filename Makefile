@@ -19,7 +19,7 @@ HEAD_BACK = flow/asap7_corners.tcl flow/asap7_settings.tcl constraints/sau_head_
 HEAD_VIEWS = $(HEAD)/views
 
 .PHONY: all synth-head floorplan-head pins-head pdn-head scan-head place-head report-head check-head test-check-head clean-head
-.PHONY: scan-enable-head cts-head route-head eco-head hold-head final-head views-head
+.PHONY: scan-enable-head cts-head route-head eco-head hold-head fix-head final-head views-head
 all: report-head
 
 FORCE:
@@ -56,6 +56,8 @@ $(HEAD_STAMPS)/eco.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_head/eco_extract.tcl flow/sau_head/eco.tcl flow/vt_swap.tcl $(HEAD_BACK)
 $(HEAD_STAMPS)/hold.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_head/route_hold.tcl flow/vt_swap.tcl flow/slew_repair.tcl $(HEAD_BACK)
+$(HEAD_STAMPS)/fix.hash: FORCE
+	@flow/stamp.sh $@ flow/sau_head/route_fix.tcl flow/slew_repair.tcl $(HEAD_BACK)
 $(HEAD_STAMPS)/final.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_head/final.tcl $(HEAD_BACK) constraints/sau_head_shift.sdc
 $(HEAD_STAMPS)/views.hash: FORCE
@@ -139,8 +141,14 @@ $(HEAD)/5_hold.odb: $(HEAD)/5_eco.odb $(HEAD_STAMPS)/hold.hash
 
 hold-head: $(HEAD)/5_hold.odb
 
+# Last violations on the routed layout, with a route of the touched nets only
+$(HEAD)/5_fix.odb: $(HEAD)/5_hold.odb $(HEAD_STAMPS)/fix.hash
+	$(OPENROAD) flow/sau_head/route_fix.tcl > $(HEAD)/logs/5_fix.log 2>&1 || (tail -20 $(HEAD)/logs/5_fix.log; exit 1)
+
+fix-head: $(HEAD)/5_fix.odb
+
 # Fill, final database, abstract, netlist and parasitics
-$(HEAD)/6_final.odb: $(HEAD)/5_hold.odb $(HEAD_STAMPS)/final.hash
+$(HEAD)/6_final.odb: $(HEAD)/5_fix.odb $(HEAD_STAMPS)/final.hash
 	$(OPENROAD) flow/sau_head/final.tcl > $(HEAD)/logs/6_final.log 2>&1
 
 # GDS

@@ -125,7 +125,177 @@ proc net_over_limit {net corner} {
   return 0
 }
 
+# The timer's clock network, because a name lookup misses tree nets whose names carry an escaped divider (u_gather's gated clock)
 proc is_clock_net {net} {
-  set db_net [[ord::get_db_block] findNet [get_full_name $net]]
-  return [expr {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"}]
+  set db_net [sta::sta_to_db_net $net]
+  return [expr {$db_net ne "NULL" && $db_net in [sta::find_all_clk_nets]}]
+}
+
+# Clock pins over the limit
+# The clock tree's long wire buffers and the ICGx1 gates leave some clock pins
+# slow once routed. Every slow net's driver is sized up first, upstream and
+# downstream alike, so that a net which a faster input already cures is left
+# alone. A net that its largest driver cannot carry then gets a repeater of the
+# driver's size halfway to its slow loads. The tree's other branches keep
+# their wires.
+proc repair_clock_slew {corner prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set repeaters {}
+  foreach step {size repeat} {
+    set nets {}
+    dict for {pin slew} [slew_failures $corner] {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+      if {$net ne "" && [is_clock_net $net]} {
+        dict set nets [get_full_name $net] 1
+      }
+    }
+    foreach name [dict keys $nets] {
+      set net [get_nets $name]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1 || ![net_over_limit $net $corner]} {
+        continue
+      }
+      set inst [get_cells -of_objects $driver]
+      set cell [get_property $inst ref_name]
+      if {![regexp {^(.+)x([0-9]+)(f?)(_ASAP7_75t_[RLS]+)$} $cell -> function drive flavour suffix]} {
+        continue
+      }
+      set before [worst_pin_slew $net]
+      if {$step eq "size"} {
+        set sizes {}
+        foreach lib_cell [get_lib_cells -quiet */${function}x*$suffix] {
+          set lib_name [get_name $lib_cell]
+          if {[regexp "^${function}x(\[0-9\]+)(f?)$suffix\$" $lib_name -> strength] && $strength > $drive} {
+            lappend sizes [list $strength $lib_name]
+          }
+        }
+        foreach size [lsort -index 0 -integer -unique $sizes] {
+          replace_cell $inst [lindex $size 1]
+          if {![net_over_limit $net $corner]} {
+            break
+          }
+        }
+        # A net whose largest driver gains under 10% is wire-limited
+        if {[net_over_limit $net $corner] && [worst_pin_slew $net] > 0.9 * $before} {
+          replace_cell $inst $cell
+        }
+        puts [format "%s_clock_size %s %s %.1f ps -> %s %.1f ps" $prefix $name [get_full_name $inst] $before [get_property $inst ref_name] [worst_pin_slew $net]]
+        continue
+      }
+      if {$function ne "BUF"} {
+        continue
+      }
+      set failures [slew_failures $corner]
+      set slow {}
+      set xs {}
+      set ys {}
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[dict exists $failures [get_full_name $pin]]} {
+          lappend slow $pin
+          lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+      set x [expr {($driver_x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0 / $dbu}]
+      set y [expr {($driver_y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0 / $dbu}]
+      set repeater [insert_buffer -net $net -load_pins $slow -buffer_cell $cell -location [list $x $y] \
+        -buffer_name ${prefix}_clock_repeater -net_name ${prefix}_clock_net]
+      puts [format "%s_clock_repeater %s %s %.1f ps, repeater at (%.1f, %.1f) for %d loads" $prefix $name $cell $before $x $y [llength $slow]]
+    }
+  }
+}
+
+proc worst_pin_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    foreach transition {rise fall} {
+      set slew [get_property $pin slew_max_$transition]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
+# New nets before the ECO route
+# A net that a repair adds has no extracted wire, so the timer would see only
+# its pins. It is given the wire capacitance of its half-perimeter on the
+# lower routing layers, which keeps hold repair from trusting a bare net.
+proc estimate_new_nets {nets} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach net $nets {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set_load [expr {0.18 * $length}] [get_nets [$net getName]]
+  }
+}
+
+# Long nets left by legalization
+# A repair buffer that the legalizer moved away from its planned point can end
+# beside one load and still drive the rest over a long wire (h10: 40 um, 165 ps
+# at SS). Each such net gets one more buffer halfway to its far loads.
+proc split_far_loads {nets prefix max_length} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set loads {}
+    set farthest 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+      lappend loads [list $iterm $x $y $distance]
+      set farthest [expr {max($farthest, $distance)}]
+    }
+    if {$farthest <= $max_length} {
+      continue
+    }
+    set far {}
+    set xs {}
+    set ys {}
+    foreach load $loads {
+      lassign $load iterm x y distance
+      if {$distance > $farthest / 2.0} {
+        lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    set x [expr {($driver_x + [tcl::mathop::+ {*}$xs] / double([llength $xs])) / 2.0 / $dbu}]
+    set y [expr {($driver_y + [tcl::mathop::+ {*}$ys] / double([llength $ys])) / 2.0 / $dbu}]
+    set cell BUFx6f_ASAP7_75t_R
+    if {[is_clock_net [get_nets [$net getName]]]} {
+      set cell [[[$driver getInst] getMaster] getName]
+    }
+    insert_buffer -net [get_nets [$net getName]] -load_pins $far -buffer_cell $cell -location [list $x $y] \
+      -buffer_name ${prefix}_far_buffer -net_name ${prefix}_far_net
+    puts [format "%s_far_buffer %s: %.1f um to the farthest load, %d loads moved to a buffer at (%.1f, %.1f)" \
+      $prefix [$net getName] $farthest [llength $far] $x $y]
+    incr split
+  }
+  puts "$prefix: $split nets split after legalization"
+  return $split
 }

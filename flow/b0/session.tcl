@@ -56,12 +56,6 @@ proc hold_failures {corner} {
 # Transition repair on extracted wires, as A0's repair stage does it
 source flow/slew_repair.tcl
 
-# Redefined to ask the timer's clock network, because A0's name lookup misses tree nets whose names carry an escaped divider (u_gather's gated clock)
-proc is_clock_net {net} {
-  set db_net [sta::sta_to_db_net $net]
-  return [expr {$db_net ne "NULL" && $db_net in [sta::find_all_clk_nets]}]
-}
-
 # The A0 levels' routing layers, as their global route set them
 proc routing_layers {} {
   global level

@@ -38,8 +38,16 @@ global_route -start_incremental
 # that it splits from a wire-load estimate, which passed nets that routed at
 # 260 ps. Nets over 20 um get a buffer halfway, the rest a larger driver.
 report_check_types -max_slew -violators -digits 1
-set_max_transition 130 [current_design]
 source flow/slew_repair.tcl
+
+# Clock pins to 95 ps
+# Revision B0 holds signal nets to 110 ps and may not touch the clock tree, so
+# A0's tree meets that limit here with a margin for the second route (h10:
+# 183.4 ps at a wire buffer of the tree after a detour, 124.1 ps behind a BUFx3).
+set_max_transition 95 [current_design]
+repair_clock_slew slow route
+
+set_max_transition 130 [current_design]
 buffer_long_nets slow route 20
 upsize_slow_drivers slow route
 report_check_types -max_slew -violators -digits 1
@@ -50,6 +58,16 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Transition repair: [dict size $repaired_cells] cells added"
+set new_nets {}
+dict for {name unused} $repaired_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set new_nets [$net getName] $net
+    }
+  }
+}
+estimate_new_nets [dict values $new_nets]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -122,6 +140,27 @@ if {[llength $new_cells] || [llength $resized_cells]} {
     }
   }
   detailed_placement
+
+  # Repair nets that legalization stretched
+  set repair_nets {}
+  dict for {name unused} $repaired_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set repair_nets [$net getName] $net
+      }
+    }
+  }
+  if {[split_far_loads [dict values $repair_nets] route 30]} {
+    foreach inst [$block getInsts] {
+      if {![dict exists $old_cells [$inst getName]] && ![dict exists $repaired_cells [$inst getName]]
+          && [lsearch -exact $delay_instances $inst] < 0} {
+        dict set repaired_cells [$inst getName] 1
+        lappend new_cells $inst
+      }
+    }
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
