@@ -10,6 +10,21 @@ module DFFHQNx1_ASAP7_75t_R (QN, D, CLK);
   end
 endmodule
 
+// Larger sizes that the top's repair may choose
+module DFFHQNx2_ASAP7_75t_R (QN, D, CLK);
+  output QN;
+  input D, CLK;
+
+  DFFHQNx1_ASAP7_75t_R flop (.QN(QN), .D(D), .CLK(CLK));
+endmodule
+
+module DFFHQNx3_ASAP7_75t_R (QN, D, CLK);
+  output QN;
+  input D, CLK;
+
+  DFFHQNx1_ASAP7_75t_R flop (.QN(QN), .D(D), .CLK(CLK));
+endmodule
+
 // Reset synchronizer, where set wins over reset as in the Liberty function
 module DFFASRHQNx1_ASAP7_75t_R (QN, D, RESETN, SETN, CLK);
   output reg QN;
