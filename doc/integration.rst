@@ -412,17 +412,17 @@ drops add.
      - 0.5%
      - 3.5 mV
      - its M6 power pins
-     - 0.400%, 0.418% (h10; h7: 0.461%, 0.429%)
+     - 0.399%, 0.419% (h11; h7: 0.461%, 0.429%)
    * - ``sau_top``
      - 2.5%
      - 17.5 mV
      - bump points on M9
-     - 1.48%, 1.51% (t12 with the denser grid; t8: 2.276%, 2.295%)
+     - 1.49%, 1.51% (t13 with the denser grid; t8: 2.276%, 2.295%)
    * - Sum
      - 3.0%
      - 21 mV
      -
-     - 2.733%, 2.729% (``make ir-sum`` on h7 and t8, not rerun)
+     - 1.886%, 1.933% (``make ir-sum`` on h10 and t13)
 
 The top's share is analysed with a feed pattern that is an assumption about
 the accelerator's package:
@@ -560,7 +560,8 @@ Known misses
 ============
 
 These stand open on the pending list. The partition's figures are from run
-h10, the top's from t12, which was built on h9b's partition views.
+h11, which signs off, and the top's from t13, which was built on h10's
+partition views.
 
 .. list-table::
    :header-rows: 1
@@ -569,43 +570,30 @@ h10, the top's from t12, which was built on h9b's partition views.
      - Limit
      - Figure
      - State
-   * - Partition transition
-     - 150 ps (B0: 110 ps)
-     - 3 pins over, worst 183.4 ps at ``wire12825/A`` (a clock net)
-     - The repair stage leaves clock nets alone and times its own new nets
-       without wires; both need a fix in the stage.
-   * - Top setup on the fill inputs
-     - WNS 0
-     - -9.2 ps on 12 endpoints at SS
-     - The delay cells that meet hold at FF are too slow at SS after the
-       clock trim; smaller cells on paths with hold to spare are next.
-   * - Top deck
-     - no marker
-     - 102 M4.S.2 markers inside the partitions
-     - The partition's own deck run finds none; cause not found.
+   * - Partition layout at three macros
+     - no deck marker
+     - 74 M4.S.2 spacing errors in each partition, where M4 wires to the
+       west-edge pins of ``g_bank[5]``, ``g_bank[7]`` and the row-state macro
+       end 39 nm from a macro-grid VIA45 under the M5 strap at x = 76.63 um
+     - Found by the top's deck (102 markers in t12); the partition's sampled
+       deck run covers none of them. The partition's grid must change.
    * - Top levels check
-     - partition PASS
-     - partition FAIL (transition)
-     - follows the partition
-   * - Top on the current partition
-     -
-     - The top has not been built on h10's views.
-     - next run
-   * - Flat timing
-     - slack 0
-     - hold -58.6 ps (shift, SS, ``scan_in[32]``), -6.0 ps (func, FF, out
-       of the partitions), runs h7 and t8
-     - Not rerun since.
+     - partition PASS on the same GDS
+     - t13 rests on h10 (FAIL, 3 slow pins)
+     - The top has not been rebuilt on h11's views.
    * - Nets without a transition
      - none with more than one load
-     - partition passes (h10); 3 on the top t8
-     - not rerun on the top
+     - partition passes (h11); 24 of 48 on the top t13, the partitions'
+       tied outputs, each with two loads of 0.98 fF in all
+     - open
    * - B0
      - SIGNOFF PASS
-     - The ECO on h10 keeps A0's clock tree and adds or moves 0.20% of the
-       partition's instances, but 6 clock pins of A0's tree stay over 110 ps
-       at SS (worst 183.4 ps).
-     - not routed on h10, B0 top not started
+     - The ECO on h11 keeps A0's clock tree (no clock pin over 100 ps at SS)
+       and adds or moves 0.23% of the partition's instances.
+     - not routed on h11, B0 top not started
+
+Flat timing, the IR sum (VDD 1.886%, VSS 1.933%) and the scan shift through
+all 36 chains pass on the pair h10 and t13.
 
 Estimates
 =========

@@ -364,3 +364,36 @@ routing.
      -
      - 0.20% added or moved (69 added, 79 resized, 26 moved)
      - Port-register window at the partition
+   * - h11
+     - sau_head, fixed outline
+     - h10's eco database, repair stage with the clock-pin repair and a full route, last-violation stage with a full route, final, views, ``signoff run`` (SIGNOFF PASS)
+     - +15.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 6,527.9
+     - B0's ECO: 0.23% added or moved, clock tree unchanged, 0 clock pins over 100 ps at SS
+     - Clock-pin transition and the last violations
+   * - t13
+     - sau_top, h10's final views
+     - synthesis to final with the delay-cell trim in the hold stage, ``signoff run`` (mutants, deck and levels not ended)
+     - +13.5
+     - 0
+     - +3.9
+     - 0
+     - 0 router markers
+     -
+     - 1 hold endpoint at -1.1 ps (FF, 10 ps uncertainty), 126 pins over 110 ps
+     - Clock-pin transition and the last violations
+   * - B0 on h11
+     - sau_head, revision B0
+     - ECO in both modes (not routed)
+     -
+     -
+     - +3.0 (estimated)
+     -
+     -
+     -
+     - 0.23% added or moved (78 added, 109 resized, 30 moved)
+     - Clock-pin transition and the last violations
