@@ -125,7 +125,7 @@ Its sign-off, ``signoff run signoff/sau_top.toml -j 4`` on t13's final
 database, ran the timing, layout, simulation and IR checks; its mutants, deck
 and levels checks did not end in that run and were started again on their own
 (``--only drc,mutants,levels,goals``). There the mutants check passed (2 of 2,
-one survivor in ``rtl/head/gather.sv`` as before); the deck and levels checks
+one survivor, in ``rtl/head/gather.sv``); the deck and levels checks
 had not ended when this record was written, so t13 has no sign-off verdict.
 
 .. code-block:: text
