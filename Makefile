@@ -59,7 +59,7 @@ $(HEAD_STAMPS)/hold.hash: FORCE
 $(HEAD_STAMPS)/fix.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_head/route_fix.tcl flow/slew_repair.tcl $(HEAD_BACK)
 $(HEAD_STAMPS)/final.hash: FORCE
-	@flow/stamp.sh $@ flow/sau_head/final.tcl $(HEAD_BACK) constraints/sau_head_shift.sdc
+	@flow/stamp.sh $@ flow/sau_head/final.tcl flow/sau_head/macro_edge_vias.tcl $(HEAD_BACK) constraints/sau_head_shift.sdc
 $(HEAD_STAMPS)/views.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_head/views.tcl flow/asap7_corners.tcl $(HEAD_SDC) constraints/sau_head_shift.sdc
 $(HEAD_STAMPS)/image.hash: FORCE

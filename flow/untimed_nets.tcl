@@ -21,6 +21,23 @@ if {$level eq "sau_head"} {
   read_db $database
   source flow/sau_top/settings.tcl
   set sdc constraints/sau_top_func.sdc
+  # The top's wires, for the loads on the partitions' outputs
+  set spef [expr {[info exists ::env(UNTIMED_SPEF)] ? $::env(UNTIMED_SPEF) : "[file rootname $database].spef"}]
+  if {![file isfile $spef]} {
+    puts "UNTIMED NETS FAIL: no parasitics $spef for the top's wires"
+    exit 1
+  }
+  read_spef $spef
+  # A partition's output is timed inside the partition, driver and port, against
+  # the load that the partition's constraints set on every output.
+  set partition_sdc [expr {[info exists ::env(UNTIMED_PARTITION_SDC)] ? $::env(UNTIMED_PARTITION_SDC) : "constraints/sau_head_func.sdc"}]
+  set channel [open $partition_sdc]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line {^\s*set_load\s+([0-9.]+)\s+\[all_outputs\]} $text -> partition_load_ff]} {
+    puts "UNTIMED NETS FAIL: no set_load on all outputs in $partition_sdc"
+    exit 1
+  }
 } else {
   puts "UNTIMED NETS FAIL: LEVEL must be sau_head or sau_top, not $level"
   exit 1
@@ -99,9 +116,21 @@ foreach net [get_nets *] {
   # A tie cell has no timing arc in any timer and never switches.
   set tie [string match TIE* $source]
   set fails [expr {!$tie && ($load_count > 1 || $capacitance > $limit_ff)}]
+  # A partition's output: its driver's transition was checked in the
+  # partition's own run with the partition's output load. That stands for the
+  # top's net when the net's whole load here, pins and extracted wire, is no
+  # more than that load.
+  set note ""
+  if {$fails && $level eq "sau_top" && $source eq "sau_head"} {
+    set total_ff [expr {1e15 * [[sta::find_net [get_full_name $net]] capacitance [sta::cmd_scene] max]}]
+    if {$total_ff <= $partition_load_ff} {
+      set fails 0
+    }
+    set note [format " (pins and wire %.2f fF, partition output load %.2f fF)" $total_ff $partition_load_ff]
+  }
   incr failing $fails
-  lappend listed [format "%-6s %-44s %-22s %5d %8.2f  %s" [expr {$fails ? "FAIL" : "ok"}] \
-    [get_full_name $net] $source $load_count $capacitance $cause]
+  lappend listed [format "%-6s %-44s %-22s %5d %8.2f  %s%s" [expr {$fails ? "FAIL" : "ok"}] \
+    [get_full_name $net] $source $load_count $capacitance $cause $note]
 }
 
 # Report
@@ -111,7 +140,7 @@ foreach line $listed {
   puts $line
 }
 if {$failing} {
-  puts "UNTIMED NETS FAIL: $failing of [llength $listed] nets, not from a tie cell, drive more than one load or over $limit_ff fF"
+  puts "UNTIMED NETS FAIL: $failing of [llength $listed] nets, not from a tie cell nor a partition output within its load, drive more than one load or over $limit_ff fF"
   exit 1
 }
-puts "UNTIMED NETS PASS: [llength $listed] nets, each from a tie cell or with one load of at most $limit_ff fF"
+puts "UNTIMED NETS PASS: [llength $listed] nets, each from a tie cell, with one load of at most $limit_ff fF, or a partition output loaded within the partition's output load"

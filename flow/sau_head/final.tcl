@@ -5,6 +5,14 @@ source flow/asap7_corners.tcl
 read_db build/sau_head/5_fix.odb
 source flow/asap7_settings.tcl
 
+# Supply vias at the macros' pin edges
+# The macro grid's single vias on a strap along a macro's pin edge face the
+# router's wire ends into that edge's pins 39 nm away, under the 40 nm M4
+# spacing (M4.S.2 at the top in t12, 74 places in each partition). Each moves
+# along its strap until it clears the spacing by 4 nm.
+source flow/sau_head/macro_edge_vias.tcl
+clear_macro_edge_vias 40 4
+
 # Fill
 # Plain fillers only, one set for each threshold voltage's implant. Decap cells
 # placed after routing can break spacing to the wires already there.
