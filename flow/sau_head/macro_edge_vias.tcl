@@ -87,8 +87,7 @@ proc macro_edge_wire_shapes {net layer} {
     } elseif {$op == $odb::dbWireDecoder_RECT} {
       # The router's patches (small rectangles at a point of the path) are
       # not readable through the decoder's Tcl interface, so they are counted
-      # and left out. In h11's DEF the 34 M4 patches near a macro stand 67 nm
-      # or more outside its edge, and the strips begin 48 nm inside it.
+      # and left out; the deck at the top sees them.
       if {[$current getName] eq $layer} {
         incr ::macro_edge_patches
       }
