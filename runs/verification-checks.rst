@@ -49,6 +49,36 @@ at the unit's ports that reaches them:
   next tile's last beat until this tile's last read has returned its credit,
   so survivor 0 cannot be waiting that soon.
 
+The same three survive on the partition's h12 and in the top's own mutant run
+at commit 17c8bbb. Each was then applied by hand to a copy of the RTL (the
+queue bit in every queue of every head, the forwarding of slot 0 in every
+head, and the early ``drained`` in every head and then in ``u_head0`` and
+``u_head6`` alone), and all seven bench runs passed with every copy, so the
+bench cannot tell them from the RTL. Monitors on the unmutated RTL over the
+seven runs and eight heads agree with the arguments above, though they are
+simulation counts and not a proof:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Monitor
+     - Count
+   * - queue pops, and pops at a count of 0
+     - 63,325 and 0 (largest count 8)
+   * - ``slot_forward`` set, of 2,600 row-state write-backs
+     - 0
+   * - cycles where the early ``drained`` would differ
+     - 2,632, none with a rank 0 offered or with the rest of ``sts_idle`` high
+   * - shortest gap from a tile's last read to the next rank 0
+     - 8 cycles (``one_bank``), where the mutant needs 1
+
+The sign-off tool's own proofs of the first two stopped at 8 frames without a
+verdict, since at the partition they start from free inputs. The forwarding
+path in ``softmax`` is therefore logic that this top never exercises, and its
+two branches stay uncovered at both levels. It is listed as a known weakness:
+the RTL is frozen at A0, and the partition keeps the path for descriptor
+orders that another top might send.
+
 Four-state reset simulation
 ---------------------------
 
