@@ -1,6 +1,8 @@
 # Revision B0 fill, final database, DEF, netlist and parasitics, either level
 
-set ::env(B0_DB) build/sau_$::env(B0_LEVEL)_b0/5_route.odb
+# The partition's last-violation stage writes 5_fix.odb; the top ends at its route
+set routed [expr {[info exists ::env(B0_ROUTED)] ? $::env(B0_ROUTED) : "5_route"}]
+set ::env(B0_DB) build/sau_$::env(B0_LEVEL)_b0/$routed.odb
 source flow/b0/session.tcl
 set out build/sau_${level}_b0
 

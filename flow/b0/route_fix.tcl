@@ -1,0 +1,129 @@
+# Revision B0 last-violation ECO on the routed B0 database, either level
+
+set out build/sau_$::env(B0_LEVEL)_b0
+set ::env(B0_DB) $out/5_route.odb
+source flow/b0/session.tcl
+set block [ord::get_db_block]
+file mkdir $out/reports $out/fix
+
+# Extraction of B0's own route
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/fix/route.spef
+read_parasitics $out/fix/route.spef
+read_mode func
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -violators -digits 1
+
+set old_cells {}
+foreach inst [$block getInsts] {
+  dict set old_cells [$inst getName] [[$inst getMaster] getName]
+}
+routing_layers
+global_route -start_incremental
+
+# Transitions over 100 ps
+# B0's route lays every net again along its guides, and on h12 four nets came
+# out longer than the ECO had timed them (two OR4x1 outputs at 151 and 128 ps,
+# a 36 um net of a BUFx3 at 119 ps, a 24-load net at 112 ps). Their drivers
+# are sized up on B0's extracted wires, to 100 ps so that the route that
+# follows keeps them under 110 ps.
+set_max_transition 100 [current_design]
+foreach corner $corners {
+  upsize_slow_drivers $corner b0fix
+}
+read_sdc flow/b0/margins.sdc
+report_check_types -max_slew -violators -digits 1
+
+# Hold with B0's uncertainty
+# Function mode only, in which the resized drivers' paths are timed. A session
+# holds one mode's constraints, and the sign-off times shift mode.
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 3 -setup_margin 0 -max_buffer_percent 1 -verbose
+set_dont_use $delay_cells
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set new_cells {}
+set resized_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_cells $name]} {
+    lappend new_cells $inst
+  } elseif {[dict get $old_cells $name] ne [[$inst getMaster] getName]} {
+    lappend resized_cells $inst
+  }
+}
+puts "b0_fix [$block getName]: cells added [llength $new_cells], resized [llength $resized_cells]"
+
+# Placement and routing
+# Only the new and resized cells move. Every signal net is routed again along
+# its guides, since a route that kept the other wires stopped with DRT-1231
+# in A0's repair stages.
+if {[llength $new_cells] || [llength $resized_cells]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set touched {}
+  foreach inst [concat $new_cells $resized_cells] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  puts "b0_fix nets rerouted along new guides: [dict size $touched]"
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $out/reports/5_fix_congestion.rpt
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route \
+    -droute_end_iter 12 \
+    -output_drc $out/reports/5_fix_drc.rpt \
+    -save_guide_updates \
+    -verbose 1
+  set markers [routing_markers $out/reports/5_fix_drc.rpt]
+  puts "b0_fix [$block getName]: $markers markers"
+  if {$markers > 0} {
+    write_db $out/5_fix_rejected.odb
+    error "$markers routing markers left in [$block getName]"
+  }
+}
+
+name_port_nets
+write_db $out/5_fix.odb
+
+# Timing on a new extraction
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/fix/fix.spef
+read_parasitics $out/fix/fix.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+foreach corner $corners {
+  report_checks -path_delay min -corner $corner -format end -group_path_count 5
+}
+set_max_transition 110 [current_design]
+report_check_types -max_slew -max_capacitance -violators -digits 1
