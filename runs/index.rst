@@ -397,3 +397,25 @@ routing.
      -
      - 0.23% added or moved (78 added, 109 resized, 30 moved)
      - Clock-pin transition and the last violations
+   * - h12
+     - sau_head, fixed outline
+     - h11's last-violation database, final stage with the supply vias at three macros' pin edge moved clear of the wire ends, views, ``signoff run`` (SIGNOFF PASS)
+     - +15.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 6,527.9
+     - B0's ECO: 0.23% added or moved, clock tree unchanged
+     - Supply vias at the macro edges, the top on final views, B0's last violations
+   * - t14
+     - sau_top, h12's final views
+     - synthesis to final, views, ``signoff run`` (first run failed only on two pending rows with nothing under them, which were removed)
+     - +17.0
+     - 0
+     - +3.2
+     - 0
+     - 0 router markers, deck passes
+     - 4,595.5
+     - not run on t14
+     - Supply vias at the macro edges, the top on final views, B0's last violations

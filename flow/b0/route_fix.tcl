@@ -33,6 +33,33 @@ set_max_transition 100 [current_design]
 foreach corner $corners {
   upsize_slow_drivers $corner b0fix
 }
+
+# Slew buffers sized to their driver
+# A driver with no larger size gets a BUFx12f, whose input alone loads an
+# OAI22x1 over the limit (h12: three at 113 to 131 ps once routed). Each such
+# buffer takes the size with the lowest slew on its input and output nets,
+# its new output net carrying the wire of its half-perimeter.
+set block [ord::get_db_block]
+set buffer_sizes {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
+foreach inst [get_cells -quiet -hierarchical *b0fix_slew_buffer*] {
+  set input_net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
+  set output_net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+  estimate_new_nets [list [$block findNet [get_full_name $output_net]]]
+  set original [get_property $inst ref_name]
+  set best ""
+  set best_slew 0.0
+  foreach size $buffer_sizes {
+    replace_cell $inst ${size}_ASAP7_75t_R
+    set slew [expr {max([worst_pin_slew $input_net], [worst_pin_slew $output_net])}]
+    if {$best eq "" || $slew < $best_slew} {
+      set best $size
+      set best_slew $slew
+    }
+  }
+  replace_cell $inst ${best}_ASAP7_75t_R
+  puts [format "b0fix_slew_buffer %s %s -> %s, worst slew %.1f" [get_full_name $inst] $original \
+    [get_property $inst ref_name] $best_slew]
+}
 read_sdc flow/b0/margins.sdc
 report_check_types -max_slew -violators -digits 1
 
