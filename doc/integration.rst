@@ -207,39 +207,27 @@ parasitics at the tree stage.
      - FF
      - Source
    * - Partition ``clk`` insertion, view minimum to maximum
-     - 407.2 to 601.9 ps
-     - 222.4 to 346.3 ps
-     - h7's views
+     - 363.7 to 570.5 ps
+     - 203.3 to 313.5 ps
+     - h12's views
    * - Partition insertion used by the top (mean of the two)
-     - 504.6 ps
-     - 284.4 ps
-     - h7's views, as read by t8
+     - 465.0 ps
+     - 255.2 ps
+     - h12's views, as read by t14
    * - Arrival at the partitions' ``clk`` pins
-     - 563.0 to 613.8 ps
-     - 329.8 to 356.8 ps
-     - t8, global route
-   * - Top port-register mean
-     - 1,096.1 ps
-     - 618.6 ps
-     - t8, global route
-   * - Partition offset (pin arrival plus insertion, less the top mean)
-     - -28.5 to +22.3 ps
-     - -4.5 to +22.5 ps
-     - t8, global route
-   * - Arrival at the partitions' ``clk`` pins, clock trunk
-     - 575.7 to 581.1 ps
-     - 355.8 to 359.6 ps
-     - trial on t8's placement, global route
-   * - Top port-register mean, clock trunk
-     - 1,063.5 ps
-     - 608.2 ps
-     - trial on t8's placement, global route
-   * - Partition offset, clock trunk
-     - +16.7 to +22.1 ps
-     - +31.9 to +35.8 ps
-     - trial on t8's placement, global route
+     - 521.6 to 540.2 ps
+     - 321.9 to 338.3 ps
+     - t14, final extraction
+   * - Top register mean that the partitions are balanced to
+     - 963.8 ps
+     - 561.3 ps
+     - t14, final extraction
+   * - Partition offset (pin arrival plus insertion, less that mean)
+     - +22.8 to +41.4 ps
+     - +15.9 to +32.3 ps
+     - t14, final extraction
 
-At TT the partition's view gives 289.1 to 440.2 ps.
+At TT the partition's view gives 264.8 to 407.3 ps (h12).
 
 The top in turn presents its own insertion to the accelerator. Its views of
 t8 give ``clk`` at 500.2 to 1,182.0 ps at SS, 308.3 to 350.2 ps at FF and
@@ -249,9 +237,10 @@ capture the SAU's links against the top's port-register mean, which was
 1,096 ps at SS in t8, and not against the ``clk`` port. The constraints set
 no source latency at ``clk`` or ``hclk``.
 
-Note that these views were written from h7 and t8 before the views dropped
-the flow's derates. Views of the fixed outlines have not been written, and
-the trunk has not been routed, so every latency above will change.
+The top's figures above come from t8's views, written before the views
+dropped the flow's derates. The views of t14 have been written but their
+clock paths have not been read back for this table, so the top's figures will
+change. The partition's figures are from h12's views.
 
 Port budgets
 ============
@@ -412,17 +401,17 @@ drops add.
      - 0.5%
      - 3.5 mV
      - its M6 power pins
-     - 0.399%, 0.419% (h11; h7: 0.461%, 0.429%)
+     - 0.399%, 0.419% (h12; h7: 0.461%, 0.429%)
    * - ``sau_top``
      - 2.5%
      - 17.5 mV
      - bump points on M9
-     - 1.49%, 1.51% (t13 with the denser grid; t8: 2.276%, 2.295%)
+     - 1.529%, 1.514% (t14 with the denser grid; t8: 2.276%, 2.295%)
    * - Sum
      - 3.0%
      - 21 mV
      -
-     - 1.886%, 1.933% (``make ir-sum`` on h10 and t13)
+     - 1.927%, 1.933% (``make ir-sum`` on h12 and t14)
 
 The top's share is analysed with a feed pattern that is an assumption about
 the accelerator's package:
@@ -559,9 +548,12 @@ database is routed and no B0 view exists.
 Known misses
 ============
 
-These stand open on the pending list. The partition's figures are from run
-h11, which signs off, and the top's from t13, which was built on h10's
-partition views.
+Revision A0 passes ``signoff run`` at both levels (the partition's run h12 and
+the top's t14, built on h12's views), and flat timing, the IR sum, the scan
+shift simulations and the untimed-net check pass on that pair. Flat timing
+leaves +1.4 ps of setup in function mode at SS, the least margin anywhere in
+the design. One whole ``make signoff`` from a clean checkout has not run on
+these scripts.
 
 .. list-table::
    :header-rows: 1
@@ -570,30 +562,19 @@ partition views.
      - Limit
      - Figure
      - State
-   * - Partition layout at three macros
-     - no deck marker
-     - 74 M4.S.2 spacing errors in each partition, where M4 wires to the
-       west-edge pins of ``g_bank[5]``, ``g_bank[7]`` and the row-state macro
-       end 39 nm from a macro-grid VIA45 under the M5 strap at x = 76.63 um
-     - Found by the top's deck (102 markers in t12); the partition's sampled
-       deck run covers none of them. The partition's grid must change.
-   * - Top levels check
-     - partition PASS on the same GDS
-     - t13 rests on h10 (FAIL, 3 slow pins)
-     - The top has not been rebuilt on h11's views.
-   * - Nets without a transition
-     - none with more than one load
-     - partition passes (h11); 24 of 48 on the top t13, the partitions'
-       tied outputs, each with two loads of 0.98 fF in all
-     - open
    * - B0
-     - SIGNOFF PASS
-     - The ECO on h11 keeps A0's clock tree (no clock pin over 100 ps at SS)
-       and adds or moves 0.23% of the partition's instances.
-     - not routed on h11, B0 top not started
+     - SIGNOFF PASS at both levels
+     - Partition, B0 on h12: 15 pins over 110 ps after B0's route (worst
+       151.6 ps), setup +17.9 ps, hold +2.6 ps with the 10 ps uncertainty,
+       0.23% of instances added or moved, A0's clock tree unchanged
+     - A last-violation stage routes the partition again; its second run
+       had not ended. The B0 top is not built.
 
-Flat timing, the IR sum (VDD 1.886%, VSS 1.933%) and the scan shift through
-all 36 chains pass on the pair h10 and t13.
+The functional bench leaves three mutants alive, all in logic that this top
+never drives into a state where they act (the queue count of a bank queue,
+the row-state forwarding in the softmax unit, and one early cycle of the
+gather's drained flag). The forwarding path is logic that this top never
+exercises, and its two branches stay uncovered.
 
 Estimates
 =========

@@ -183,3 +183,18 @@ stage now gives each such buffer the size with the lowest slew on its input
 and output nets, the new output net carrying its half-perimeter wire. On the
 same extraction that chose BUFx2 for three of them and BUFx4 for one, at
 36 to 44 ps, and left no pin over 110 ps before the route.
+
+The second run of the stage (with the buffers sized) had not ended its route
+when this record was written, so B0 has no sign-off verdict on h12 yet.
+
+Not run
+-------
+
+* One whole ``make signoff`` from a clean checkout. h12 and t14 come from
+  stage-by-stage builds in one build folder, each stage rerun when its
+  inputs' content changed.
+* The B0 top. A0's work list on t14 (``flow/b0/worklist.tcl``, both modes)
+  reads 2 hold endpoints at FF with B0's 10 ps uncertainty (worst -1.1 ps)
+  and 99 pins over 110 ps at SS, of 28,965 instances.
+* The top's views of t14 were written, but the clock latency that they
+  present has not been read back into the integration notes.

@@ -417,5 +417,16 @@ routing.
      - 0
      - 0 router markers, deck passes
      - 4,595.5
-     - not run on t14
+     - 2 hold endpoints, worst -1.1 ps (func, FF, 10 ps uncertainty), 99 pins over 110 ps at SS, of 28,965 instances
+     - Supply vias at the macro edges, the top on final views, B0's last violations
+   * - B0 on h12
+     - sau_head, revision B0
+     - ECO in both modes, route, final, views, ``signoff run`` (SIGNOFF FAIL, electrical); last-violation stage, second run not ended
+     - +17.9
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 6,541.3
+     - 0.23% added or moved by the ECO; 15 pins over 110 ps after the route
      - Supply vias at the macro edges, the top on final views, B0's last violations

@@ -7,25 +7,26 @@ sends each 256-bit half row with its BF16 softmax weight to the matrix engine. I
 (`sau_head`, eight 256x128 value banks and one 128x64 row-state macro each) under a top (`sau_top`) that holds the
 AHB-Lite registers, the row and tile sequencer, the score and fill distribution and the output stages.
 
-<img src="runs/sau_top/routed.png" width="760" alt="sau_top routed">
+<img src="runs/sau_top/routed.png" width="760" alt="sau_top routed (run t14)">
 
 The design is described in `doc/` (reStructuredText): the specification, the interface, the design review and the
 integration notes. The run records are in `runs/`.
 
 ## Status
 
-Not signed off as a whole. The partition (run h11, `runs/closure-clock-slew-and-fill.rst`) passes `signoff run`
-with SIGNOFF PASS: its repair stage on the routed layout now repairs clock pins too (no clock pin over 100 ps at SS,
-h10: 183.4 ps), and a last-violation stage fixed the two misses that stage left. The top of record (run t13) was
-built on the partition's previous views (h10): it meets setup (+13.5 ps at SS, t12: -9.2 ps) and hold, and with h10
-it passes flat timing at every corner and mode, the IR sum and the scan shift through all 36 chains. It is not
-signed off: its levels check rests on h10, whose sign-off fails on 3 slow pins, the top has not been rebuilt on
-h11's views, and the partition's own layout has 74 M4.S.2 spacing errors at the west edge of three macros that the
-sign-off deck found at the top and that the partition's sampled deck run misses (cause found, fix not yet made).
-Revision B0's ECO on h11 keeps A0's clock tree and adds or moves 0.23% of the partition's instances; B0 was not routed
-or signed off at either level. The last whole `make signoff` is still runs h7 and t8 (`runs/make-signoff.rst`).
-The partition's figures come from run h11 (scripts of commit 3078d01), the top's from t13 (scripts of commit
-041b54b, on h10's views). The table gives, for each target, the newest measured figure and its run.
+Not signed off as a whole. Revision A0 passes `signoff run` at both levels: the partition (run h12) and the top (run
+t14, built from synthesis on h12's views) each end with SIGNOFF PASS, and on that pair flat timing, the IR sum, the
+scan shift simulations of the partition and of all 36 top chains, the four-state reset simulation, the untimed-net
+check and the measurements pass. h12 is h11 with the macro grid's supply vias at the pin edge of three macros moved
+clear of the router's wire ends, which removed the M4.S.2 markers that the top's deck had found
+(`runs/closure-macro-edge-vias-and-b0-fix.rst`). These passes come from stage-by-stage builds: one whole `make
+signoff` from a clean checkout has not run since h7 and t8 (`runs/make-signoff.rst`). Revision B0 is not signed off.
+On h12 its ECO (0.23% of instances, A0's clock tree unchanged) and route pass 28 of 29 checks of `signoff run`,
+setup and hold with B0's 10 ps uncertainty included, and fail on 15 pins over B0's 110 ps transition limit. A
+last-violation stage for B0 now sizes those drivers on B0's own extraction and routes again; its second run had not
+ended when these figures were committed. The B0 top is not built. The partition's figures come from run h12 (scripts
+of commit 17c8bbb), the top's from t14 (the same scripts, on h12's views). The table gives, for each target, the
+newest measured figure and its run.
 
 | Target | Limit | A0, measured | Run | B0 (110 ps transition, 10 ps hold uncertainty) |
 |---|---|---|---|---|
@@ -36,48 +37,46 @@ The partition's figures come from run h11 (scripts of commit 3078d01), the top's
 | sau_head die area | at most 21,900 um2 | 21,419 um2 (93.88 x 228.15 um) | h8 floorplan | same outline |
 | sau_head outline ratio | 1:2.3 to 1:2.7 | 1:2.45 (h7: 1:3.03) | h8 floorplan, `make check-head` | same outline |
 | sau_top die area | at most 219,000 um2 | 214,138 um2 (828.738 x 258.39 um) | t9 floorplan | same outline |
-| sau_head setup at SS, routed | WNS 0 | +15.3 ps (h10: +11.7 ps) | h11 sign-off | -4.4 ps on 4 endpoints (B0 on h9, sign-off); not routed on h11 |
-| sau_head hold at FF, routed | 0 | +6.6 ps (h10: +12.0 ps) | h11 sign-off | +3.0 ps with B0's uncertainty after the ECO on h11, before its route |
-| sau_head transition | 150 ps (B0: 110 ps) | 0 pins over, worst 143.8 ps; no clock pin over 100 ps (h10: 3 over 150 ps, worst 183.4 ps on a clock pin) | h11 sign-off | no clock pin over 110 ps on A0's tree (h11); signal pins left to B0's route, not run |
-| sau_head router and deck markers | 0 | 0 and 0 on the deck's sampled windows; LVS passes. The layout has 74 M4.S.2 errors at three macros' west edge that no sampled window covers (found at the top) | h11 sign-off, t13 GDS probe | 0 router markers, LVS passes (B0 on h9) |
-| sau_top router and deck markers | 0 | 0 router; 102 M4.S.2 deck markers, all from the partition's layout (t8: 8 M8 markers from the clock on M8) | t12 sign-off; t13 router | not built |
-| sau_head static drop (partition share) | 0.5% | VDD 0.399%, VSS 0.419% | h11 sign-off | not built |
-| sau_head port registers from the mean of all registers | 55.6 ps | 33.5 ps at SS, 37.0 ps at TT, 38.5 ps at FF, 0 of 565 over (h10: 40.0 ps at SS) | h11 sign-off | not built |
-| sau_head clock-pin slew at TT | 60 ps | 42.5 ps (h9b: 74.4 ps on 110 pins) | h11 sign-off | not built |
-| sau_top setup at SS, routed | WNS 0 | +13.5 ps (t12: -9.2 ps on 12 fill inputs) | t13 sign-off | not built |
-| sau_top power | none set | 377.45 mW (TT, workload; partition 46.09 mW) | t8 | |
-| sau_top hold | 0 | +3.9 ps at FF (t12: +6.4 ps; t8: -54.3 ps in shift) | t13 sign-off | 1 endpoint at -1.1 ps (func, FF) on t13, before any ECO |
-| sau_top top routing layer | M7 | no wire on M8 (t8: 154 clock nets on M8) | t13 | not built |
-| sau_top port registers from the mean of all registers | 55.6 ps | -15.6 to +12.4 ps at SS, 0 of 3,208 over (t11: 90.8 ps) | t13 (flow report; sign-off clocks check passes) | not built |
-| sau_top clock-pin slew at TT | 60 ps | passes (t12: 43.6 ps; t11: 60.5 ps on 4 pins) | t13 sign-off | not built |
-| sau_top transition | 150 ps (B0: 110 ps) | 0 pins over (t8: 2 over, worst 178.3 ps) | t13 sign-off | 126 pins over 110 ps at SS on t13, before any ECO |
-| sau_top static drop (top share) | 2.5% | VDD 1.49%, VSS 1.51% (t11: VSS 2.634%) | t13 sign-off | not built |
-| Static drop of both levels added | at most 3% | VDD 1.886%, VSS 1.933% | `make ir-sum`, h10 and t13 | not built |
-| Flat timing across the levels | slack 0 | pass at every corner and mode: setup +7.3 ps (func, SS), hold +3.9 ps (FF) (h7 and t8: hold -58.6 ps) | `make flat-timing`, h10 and t13 | not built |
-| Nets without a transition | none with more than one load | partition: pass (97 nets, each a tie or one load); top: 24 of 48 fail, the partitions' tied outputs, 2 loads of 0.98 fF each | `make untimed-nets` on h11, t13 | |
-| Scan shift through every chain | pass | pass: the partition's 4 chains (h11) and the top's 36 (t13 with h10) | `make scan-shift` on h11, `scan-shift-top` on t13 | not built |
-| Four-state reset simulation | no unknown control output | pass | `make reset-xcheck`, h7 and t8 | RTL unchanged |
-| Top channels | at most 10 um | 8.072 um | t9 floorplan | same outline |
-| SLVT share | at most 28% | 0% | h11 (`make measure`) | not built |
-| Hold-buffer share of partition cell area | under 8% (B0) | 4.97% | h11 (`make measure`) | 5.20% after the ECO on h7, before its route |
-| Instances added or moved by B0 | at most 2% per level | | | 0.23% on h11 (78 added, 30 moved), 0.25% on t8, before the ECO route |
+| sau_head setup at SS, routed | WNS 0 | +15.3 ps (h10: +11.7 ps) | h12 sign-off | +17.9 ps (B0 on h12, sign-off) |
+| sau_head hold at FF, routed | 0 | +6.6 ps (h10: +12.0 ps) | h12 sign-off | +2.6 ps with B0's 10 ps uncertainty (B0 on h12, sign-off) |
+| sau_head transition | 150 ps (B0: 110 ps) | 0 pins over, worst 143.8 ps; no clock pin over 100 ps (h10: 3 over 150 ps, worst 183.4 ps on a clock pin) | h12 sign-off | 15 pins over 110 ps, worst 151.6 ps, on four signal nets; no clock pin over 110 ps (B0 on h12, sign-off) |
+| sau_head router and deck markers | 0 | 0 and 0 on the deck's sampled windows; LVS passes. The 74 supply vias per partition that stood 39 nm from wire ends at three macros' pin edge (M4.S.2, found by the top's deck) now stand 44 nm away | h12 sign-off, and the top's deck on t14 | 0 router markers; deck and LVS pass (B0 on h12, sign-off) |
+| sau_top router and deck markers | 0 | 0 router; the deck passes on its 432 of 2,158 windows (t12: 102 M4.S.2 markers from the partition's layout; t8: 8 M8 markers) | t14 sign-off | not built |
+| sau_head static drop (partition share) | 0.5% | VDD 0.399%, VSS 0.419% | h12 sign-off | passes (B0 on h12, sign-off) |
+| sau_head port registers from the mean of all registers | 55.6 ps | 33.5 ps at SS, 37.0 ps at TT, 38.5 ps at FF, 0 of 565 over (h10: 40.0 ps at SS) | h12 sign-off | passes (B0 on h12, sign-off) |
+| sau_head clock-pin slew at TT | 60 ps | 42.5 ps (h9b: 74.4 ps on 110 pins) | h12 sign-off | passes (B0 on h12, sign-off) |
+| sau_top setup at SS, routed | WNS 0 | +17.0 ps (t13: +13.5 ps; t12: -9.2 ps on 12 fill inputs) | t14 sign-off | not built |
+| sau_top power | none set | 377.62 mW (TT, workload; each partition 46.05 mW) | t14 sign-off | |
+| sau_top hold | 0 | +3.2 ps at FF (t13: +3.9 ps; t8: -54.3 ps in shift) | t14 sign-off | 2 endpoints, worst -1.1 ps (func, FF) on t14, before any ECO |
+| sau_top top routing layer | M7 | no wire on M8 (t8: 154 clock nets on M8) | t14 | not built |
+| sau_top port registers from the mean of all registers | 55.6 ps | -17.4 to +21.9 ps at SS, 0 of 3,208 over (t11: 90.8 ps) | t14 (flow report; sign-off clocks check passes) | not built |
+| sau_top clock-pin slew at TT | 60 ps | passes (t12: 43.6 ps; t11: 60.5 ps on 4 pins) | t14 sign-off | not built |
+| sau_top transition | 150 ps (B0: 110 ps) | 0 pins over (t8: 2 over, worst 178.3 ps) | t14 sign-off | 99 pins over 110 ps at SS on t14, before any ECO |
+| sau_top static drop (top share) | 2.5% | VDD 1.529%, VSS 1.514% (t11: VSS 2.634%) | t14 sign-off | not built |
+| Static drop of both levels added | at most 3% | VDD 1.927%, VSS 1.933% | `make ir-sum`, h12 and t14 | not built |
+| Flat timing across the levels | slack 0 | pass at every corner and mode: setup +1.4 ps (func, SS), hold +6.6 ps (FF) (h7 and t8: hold -58.6 ps) | `make flat-timing`, h12 and t14 | not built |
+| Nets without a transition | none with more than one load | partition: pass (97 nets, each a tie or one load); top: pass (48 nets; the 24 tied partition outputs carry 1.83 to 3.32 fF, within the 4 fF output load that the partition's own run checks its drivers with) | `make untimed-nets` on h12, t14 | |
+| Scan shift through every chain | pass | pass: the partition's 4 chains (h12) and the top's 36 (t14 with h12) | `make scan-shift` on h12, `scan-shift-top` on t14 | not built |
+| Four-state reset simulation | no unknown control output | pass (2,495 checks, 0 unknown) | `make reset-xcheck` at commit 17c8bbb | RTL unchanged |
+| Top channels | at most 10 um | 8.072 um | t14 (`make measure`) | same outline |
+| SLVT share | at most 28% | 0% | h12 (`make measure`) | not built |
+| Hold-buffer share of partition cell area | under 8% (B0) | 4.97% | h12 (`make measure`) | 5.20% after the ECO on h7, before its route |
+| Instances added or moved by B0 | at most 2% per level | | | 0.23% on h12 (78 added, 30 moved) by the ECO; the last-violation stage adds 5 and resizes 21; 0.25% on t8 |
 | Starting utilization of the partition | 56% | 56.15% | h8 (`make check-head`) | |
-| Bench, coverage, mutants at both levels | pass | pass (coverage 98%, mutants 29/30 and 19/20 at sau_head) | `make ci`, h7, t8 | RTL unchanged |
-| Full `signoff run` at both levels | SIGNOFF PASS | sau_head: SIGNOFF PASS, 28 checks pass (h11); sau_top: not ended, 23 checks passed and slack failed only on its pending row, removed since; deck, mutants and levels started again on their own (t13 on h10's views) | h11, t13 | not run |
+| Bench, coverage, mutants at both levels | pass | pass (mutants 29/30 and 19/20 at sau_head, 30/30 and 19/20 at sau_top; the three survivors are unreachable from the top, `runs/verification-checks.rst`) | h12 and t14 sign-off | RTL unchanged |
+| Full `signoff run` at both levels | SIGNOFF PASS | sau_head: SIGNOFF PASS, 28 checks (h12); sau_top: SIGNOFF PASS, 29 checks (t14 on h12's views) | h12, t14 | sau_head: SIGNOFF FAIL, 28 of 29 checks pass, electrical fails on 15 pins (B0 on h12); sau_top: not built |
 
 Closed: specification, reference model, RTL of both levels (frozen), the self-checking bench (seven runs),
 constraints by level and mode, both levels' flows to a routed GDS with a threshold swap and repair stages on the
 routed layout, the fixed outlines, the planned size, the hand-off views of both levels, `make signoff` from a clean
 checkout, the flat-timing and IR-sum scripts, the scan shift simulations, the four-state reset simulation, the SLVT,
-hold-buffer, channel and untimed-net checks, and CI. The partition signs off (SIGNOFF PASS, h11). At the top, setup,
-hold, the constraints, the IR drop share, the clock checks, the transition limit and the layer limit pass in
-`signoff run` (t13, on h10's views), and with h10 the top passes flat timing, the IR sum and the scan shift.
+hold-buffer, channel and untimed-net checks, and CI. Revision A0 signs off at both levels (SIGNOFF PASS, h12 and t14),
+and on that pair flat timing, the IR sum, the scan shift simulations, the untimed-net check and the measurements pass.
 
-Open, each with its figure in `signoff/pending`: the M4.S.2 spacing errors in the partition's layout at three macros'
-west edge (74 places in each partition, seen by the top's deck; the partition's grid must change); the top's levels
-check and the top on h11's views; the top's untimed nets (the partitions' tied outputs with two loads); revision B0
-(the ECO keeps A0's clock tree on h11, 0.23% of instances, but was neither routed nor signed off, and the B0 top is not
-started); and one whole `make signoff` from a clean checkout.
+Open: revision B0, with its figures in `signoff/pending` (on h12, 15 pins over 110 ps after B0's route, the
+last-violation stage's second run not ended; the B0 top not built); and one whole `make signoff` from a clean
+checkout, which builds both revisions at both levels and has not run on these scripts (its stages took about 6 h for
+the partition in h9 to h11, 2 h 15 min for t14 and about 3.5 h for B0 on h12).
 
 ## Tools
 
