@@ -168,7 +168,7 @@ the changed cells with every other cell locked, and routes the partition
 again along its guides at 10 threads.
 
 The first run of this stage sized 21 drivers and gave four drivers with no
-larger size (OAI22x1) a BUFx12f, as the shared transition repair does. After
+larger size (OAI22x1) a BUFx12f, as ``upsize_slow_drivers`` does everywhere. After
 its route (0 markers, setup +12.6 ps, hold +2.7 ps with B0's uncertainty),
 three of those buffers' own inputs were over the limit:
 
