@@ -218,6 +218,7 @@ clean-head:
 include flow/sau_top/top.mk
 include flow/checks.mk
 include flow/b0/b0.mk
+include flow/b0/b0_project.mk
 
 # Sign-off
 # The partition's run comes first, because the top's levels check reads it.

@@ -451,10 +451,11 @@ clean checkout. Nothing under ``build/`` is committed.
    * - GDS
      - ``sau_head.gds``, ``sau_top.gds`` with the partitions merged
      - ``build/sau_head_b0/6_final.gds`` and ``build/sau_top_b0/6_final.gds``,
-       beside the views folder, the top merged with the B0 partition
+       the top merged with the B0 partition and copied as ``sau_top.gds``
+       into its views folder
    * - LEF
      - ``sau_head.lef``, ``sau_top.lef``
-     - ``sau_head.lef`` only
+     - the same names
    * - Netlist
      - ``sau_head.v``, ``sau_top.v``, after routing, with scan, without taps
        and fill
@@ -462,14 +463,15 @@ clean checkout. Nothing under ``build/`` is committed.
    * - Liberty
      - ``sau_head_slow``, ``_fast``, ``_typical``, and ``sau_top_ss``,
        ``_ff``, ``_tt``
-     - ``sau_head_slow``, ``_fast``, ``_typical`` only
+     - the same names, the top's models reading the B0 partition's Liberty
    * - SPEF
      - one per corner, named like the Liberty
-     - one per corner at both levels, named ``slow``, ``fast`` and
-       ``typical`` at the top too
+     - one per corner at both levels, at the top both under ``slow``,
+       ``fast`` and ``typical`` (B0's final stage) and under ``ss``, ``ff``
+       and ``tt`` (the views script)
    * - SDC
      - ``sau_head_func``, ``_shift``, ``sau_top_func``, ``_shift``
-     - ``sau_head_func``, ``_shift`` only, each with the B0 margins appended
+     - the same names, each with the B0 margins appended
 
 The Liberty of each corner is written in a session of its own, because with
 several corners loaded every view took the slow corner's clock to output. It
@@ -492,9 +494,9 @@ installed. The LEF abstracts block every
 layer that the level uses over the whole outline. The SRAM macros have no
 layout in the PDK, so they are empty cells of their LEF size in every GDS.
 
-Views of A0 were written by the views scripts from h7's and t8's final
-databases. No view of the fixed outlines and no B0 view has been written. The
-B0 top has no rule yet for its LEF, Liberty and SDC.
+Both revisions' views come from the same scripts (``flow/sau_head/views.tcl``
+and ``flow/sau_top/views.tcl``), pointed at B0's database, B0's partition
+views and constraints with the B0 margins by ``flow/b0/b0.mk``.
 
 Revision B0
 ===========

@@ -29,6 +29,11 @@ $(B0_TOP)/stamps/eco.hash: FORCE
 	  flow/asap7_settings.tcl constraints/sau_top_func.sdc constraints/sau_top_shift.sdc
 $(B0_TOP)/stamps/route.hash: FORCE
 	@flow/stamp.sh $@ flow/b0/route.tcl flow/b0/session.tcl
+$(B0_TOP)/stamps/fix.hash: FORCE
+	@flow/stamp.sh $@ flow/b0/route_fix.tcl $(B0_SESSION)
+$(B0_TOP)/stamps/views.hash: FORCE
+	@flow/stamp.sh $@ flow/sau_top/views.tcl flow/sau_top/corners.tcl constraints/sau_top_func.sdc \
+	  constraints/sau_top_shift.sdc flow/b0/margins.sdc
 $(B0_TOP)/stamps/final.hash: FORCE
 	@flow/stamp.sh $@ flow/b0/final.tcl flow/b0/session.tcl
 $(B0_TOP)/stamps/gds.hash: FORCE
@@ -101,10 +106,15 @@ $(B0_TOP)/5_eco_shift.odb: $(B0_TOP_A0) $(B0_TOP)/sau_head_ss.lib $(B0_TOP)/sau_
 	  || (tail -20 $(B0_TOP)/logs/5_eco_shift.log; exit 1)
 $(B0_TOP)/5_route.odb: $(B0_TOP)/5_eco_shift.odb $(B0_TOP)/stamps/route.hash
 	@$(B0_MEMORY)
-	B0_LEVEL=top B0_DB=$(B0_TOP)/5_eco_shift.odb B0_HEAD_VIEWS=$(B0_TOP) $(B0_OPENROAD) flow/b0/route.tcl > $(B0_TOP)/logs/5_route.log 2>&1 \
-	  || (tail -20 $(B0_TOP)/logs/5_route.log; exit 1)
-$(B0_TOP)/6_final.odb: $(B0_TOP)/5_route.odb $(B0_TOP)/stamps/final.hash
-	B0_LEVEL=top B0_HEAD_VIEWS=$(B0_TOP) $(B0_OPENROAD) flow/b0/final.tcl > $(B0_TOP)/logs/6_final.log 2>&1 \
+	B0_LEVEL=top B0_DB=$(B0_TOP)/5_eco_shift.odb B0_HEAD_VIEWS=$(B0_TOP) B0_THREADS=6 $(B0_OPENROAD) flow/b0/route.tcl \
+	  > $(B0_TOP)/logs/5_route.log 2>&1 || (tail -20 $(B0_TOP)/logs/5_route.log; exit 1)
+# Last violations on B0's own extraction, as in the partition, at 6 threads
+$(B0_TOP)/5_fix.odb: $(B0_TOP)/5_route.odb $(B0_TOP)/stamps/fix.hash
+	@$(B0_MEMORY)
+	B0_LEVEL=top B0_HEAD_VIEWS=$(B0_TOP) B0_THREADS=6 $(B0_OPENROAD) flow/b0/route_fix.tcl > $(B0_TOP)/logs/5_fix.log 2>&1 \
+	  || (tail -20 $(B0_TOP)/logs/5_fix.log; exit 1)
+$(B0_TOP)/6_final.odb: $(B0_TOP)/5_fix.odb $(B0_TOP)/stamps/final.hash
+	B0_LEVEL=top B0_ROUTED=5_fix B0_HEAD_VIEWS=$(B0_TOP) $(B0_OPENROAD) flow/b0/final.tcl > $(B0_TOP)/logs/6_final.log 2>&1 \
 	  || (tail -20 $(B0_TOP)/logs/6_final.log; exit 1)
 
 # Merged GDS with the B0 partition
@@ -118,7 +128,23 @@ $(B0_TOP)/6_final.gds: $(B0_TOP)/6_final.odb $(B0_HEAD)/6_final.gds $(B0_TOP)/st
 	  -rd out_file=$@ -rd tech_file=$(abspath $(B0_TOP))/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(B0_TOP)/logs/6_gds.log 2>&1 || (tail -20 $(B0_TOP)/logs/6_gds.log; exit 1)
 
-b0-top: $(B0_TOP)/6_final.gds
+# Hand-off views from A0's script, on the B0 database and the B0 partition's views
+B0_TOP_VIEW_ENV = VIEW_ODB=$(B0_TOP)/6_final.odb VIEW_DIR=$(B0_TOP)/views VIEW_HEAD_DIR=$(B0_HEAD)/views \
+  VIEW_FUNC_SDC="constraints/sau_top_func.sdc flow/b0/margins.sdc" \
+  VIEW_SHIFT_SDC="constraints/sau_top_shift.sdc flow/b0/margins.sdc"
+$(B0_TOP)/views/sau_top.lef $(B0_TOP)/views/sau_top_func.sdc $(B0_TOP)/views/sau_top_shift.sdc &: \
+    $(B0_TOP)/6_final.odb $(B0_TOP)/stamps/views.hash
+	$(B0_TOP_VIEW_ENV) $(B0_OPENROAD) flow/sau_top/views.tcl > $(B0_TOP)/logs/7_views.log 2>&1 \
+	  || (tail -20 $(B0_TOP)/logs/7_views.log; exit 1)
+$(B0_TOP)/views/sau_top_%.lib: $(B0_TOP)/6_final.odb $(B0_TOP)/stamps/views.hash \
+    $(B0_HEAD)/views/sau_head_slow.lib $(B0_HEAD)/views/sau_head_fast.lib $(B0_HEAD)/views/sau_head_typical.lib
+	VIEW_CORNER=$* $(B0_TOP_VIEW_ENV) $(B0_OPENROAD) flow/sau_top/views.tcl > $(B0_TOP)/logs/7_views_$*.log 2>&1 \
+	  || (tail -20 $(B0_TOP)/logs/7_views_$*.log; exit 1)
+$(B0_TOP)/views/sau_top.gds: $(B0_TOP)/6_final.gds
+	cp $< $@
+
+b0-top: $(B0_TOP)/6_final.gds $(addprefix $(B0_TOP)/views/,sau_top.gds sau_top.lef sau_top_func.sdc sau_top_shift.sdc \
+  sau_top_ss.lib sau_top_ff.lib sau_top_tt.lib)
 
 # Work list on the routed A0 databases: hold endpoints at 10 ps, pins over 110 ps, instances, room at the top-k array
 b0-worklist: $(B0_HEAD_A0) $(B0_TOP_A0)
@@ -193,5 +219,5 @@ b0-signoff:
 	status=0; \
 	signoff run signoff/sau_head_b0.toml -j 8 --record || status=1; \
 	signoff run signoff/sau_top_b0.toml -j 8 --record || status=1; \
-	$(MAKE) -k b0-checks b0-test-checks || status=1; \
+	$(MAKE) -k b0-checks b0-test-checks b0-project-checks || status=1; \
 	exit $$status

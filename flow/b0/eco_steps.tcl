@@ -101,6 +101,48 @@ report_worst_slack -max -digits 1
 # so hold is repaired to 3 ps above the B0 uncertainty.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 3 -setup_margin 0 -max_buffer_percent 2 -verbose
+
+# Input paths that the repair leaves short, at the top
+# As in A0's hold stage at the top, the repair stops adding delay on some
+# paths from an input port (on t14, fill_data_q[61] stayed at -1.1 ps at FF
+# with 102 ps of setup). Each such endpoint gets a delay cell at its D pin,
+# sized for the miss at FF, where an HB4 takes about 36 ps, and only where
+# setup has four times the miss and 20 ps more to spare, since the HB cells are
+# about three times slower at SS. The partition's ports are timed by their
+# budgets and its repair leaves none of these, so the step is the top's alone.
+if {$level eq "top"} {
+  set input_delays 0
+  for {set round 0} {$round < 3} {incr round} {
+    set short [dict create]
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 3] {
+      set pin [get_property $path_end endpoint]
+      set slack [get_property $path_end slack]
+      set name [get_full_name $pin]
+      if {[get_property [get_property $path_end startpoint] is_port]
+          && (![dict exists $short $name] || [lindex [dict get $short $name] 1] > $slack)} {
+        dict set short $name [list $pin $slack]
+      }
+    }
+    if {![dict size $short]} {
+      break
+    }
+    dict for {name entry} $short {
+      lassign $entry pin slack
+      set miss [expr {3.0 - $slack}]
+      set cell [expr {$miss > 24 ? "HB4xp67" : $miss > 16 ? "HB3xp67" : $miss > 8 ? "HB2xp67" : "HB1xp67"}]
+      if {[get_property $pin slack_max] < 4.0 * $miss + 20.0} {
+        puts "b0_input_hold $name: no delay cell, setup [get_property $pin slack_max] ps"
+        continue
+      }
+      insert_buffer -buffer_cell ${cell}_ASAP7_75t_R -load_pins [list $pin] \
+        -buffer_name hold_input -net_name hold_input_net
+      puts [format "b0_input_hold %s: %s for %.1f ps" $name $cell $slack]
+      incr input_delays
+    }
+  }
+  puts "b0_input_hold $design $mode: $input_delays delay cells"
+  report_worst_slack -min -digits 1
+}
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 
 # Delay cells beside their sinks

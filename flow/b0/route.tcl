@@ -4,10 +4,12 @@ source flow/b0/session.tcl
 set out build/sau_${level}_b0
 set block [ord::get_db_block]
 
+# The A0 levels' detailed-route layers: the top routes signals to M7 and no
+# higher, its clock trunk on M6 with drops on M7, as A0's top route does.
 if {$level eq "head"} {
   set_routing_layers -signal M2-M6 -clock M4-M6
 } else {
-  set_routing_layers -signal M2-M8 -clock M6-M8
+  set_routing_layers -signal M2-M7 -clock M6-M7
 }
 
 # Every net routed again along its guides
@@ -24,9 +26,9 @@ foreach net [$block getNets] {
   }
 }
 
-# A0's limit of 12 iterations
+# A0's limit of iterations at each level: 12 in the partition, 15 at the top
 detailed_route \
-  -droute_end_iter 12 \
+  -droute_end_iter [expr {$level eq "head" ? 12 : 15}] \
   -output_drc $out/reports/5_route_drc.rpt \
   -output_maze $out/reports/5_route_maze.log \
   -save_guide_updates \

@@ -63,7 +63,7 @@ proc routing_layers {} {
     set_routing_layers -signal M2-M6 -clock M4-M6
     set_global_routing_layer_adjustment M2-M6 0.25
   } else {
-    set_routing_layers -signal M2-M7 -clock M6-M8
+    set_routing_layers -signal M2-M7 -clock M6-M7
     set_global_routing_layer_adjustment M2-M7 0.25
   }
 }

@@ -22,13 +22,16 @@ set trial [expr {[setting FLAT_TRIAL 0] ne "0"}]
 set out_dir [setting FLAT_OUT [expr {$trial ? "build/flat/trial" : "build/flat"}]]
 set report $out_dir/${mode}_$corner.rpt
 
+# A %s in a SPEF name stands for the view (slow, fast or typical), and in a
+# constraint file's name for the mode. FLAT_SDC lists files read in order, so
+# B0's margins follow the mode's own constraints.
 set top_netlist [setting TOP_NETLIST build/sau_top/6_final.v]
-set top_spef [setting TOP_SPEF build/sau_top/6_final.spef]
+set top_spef [string map [list %s $view] [setting TOP_SPEF build/sau_top/6_final.spef]]
 set head_netlist [setting HEAD_NETLIST build/sau_head/views/sau_head.v]
-set head_spef [setting HEAD_SPEF build/sau_head/views/sau_head_$view.spef]
-set sdc [setting FLAT_SDC constraints/sau_top_$mode.sdc]
+set head_spef [string map [list %s $view] [setting HEAD_SPEF build/sau_head/views/sau_head_%s.spef]]
+set sdc_files [string map [list %s $mode] [setting FLAT_SDC constraints/sau_top_%s.sdc]]
 
-set inputs [list $top_netlist $head_netlist $head_spef $sdc]
+set inputs [concat [list $top_netlist $head_netlist $head_spef] $sdc_files]
 if {!$trial} {
   lappend inputs $top_spef
 }
@@ -61,7 +64,7 @@ note "top netlist    $top_netlist"
 note "top SPEF       [expr {$trial ? "none (trial)" : $top_spef}]"
 note "head netlist   $head_netlist"
 note "head SPEF      $head_spef"
-note "constraints    $sdc"
+note "constraints    [join $sdc_files {, }]"
 
 step liberty
 
@@ -159,7 +162,9 @@ step constraints
 # The SDC's drivers and loads act on the top's ports only. The mean clock
 # arrival behind its port budgets now counts the partitions' registers too.
 set ::clock_tree_built 1
-read_sdc $sdc
+foreach sdc $sdc_files {
+  read_sdc $sdc
+}
 
 # The SDC's helper has propagated every clock by now. Setting them again
 # would throw away the whole timing update, so only a missed one is set.

@@ -19,10 +19,14 @@ number='^-?[0-9]+(\.[0-9]+)?$'
 
 table=$out/summary.txt
 format="%-9s %9s %10s %9s %10s %9s %9s %9s %9s %6s %6s %5s  %s\n"
+top_spef=${TOP_SPEF:-build/sau_top/6_final.spef}
+head_spef=${HEAD_SPEF:-build/sau_head/views/sau_head_%s.spef}
+sdc_files=${FLAT_SDC:-constraints/sau_top_%s.sdc}
 {
     echo "Flat timing of sau_top, slack and TNS in ns"
-    echo "top netlist ${TOP_NETLIST:-build/sau_top/6_final.v}, parasitics ${TOP_SPEF:-build/sau_top/6_final.spef}"
-    echo "partition netlist ${HEAD_NETLIST:-build/sau_head/views/sau_head.v}, parasitics ${HEAD_SPEF:-build/sau_head/views/sau_head_CORNER.spef}"
+    echo "top netlist ${TOP_NETLIST:-build/sau_top/6_final.v}, parasitics ${top_spef//%s/CORNER}"
+    echo "partition netlist ${HEAD_NETLIST:-build/sau_head/views/sau_head.v}, parasitics ${head_spef//%s/CORNER}"
+    echo "constraints ${sdc_files//%s/MODE}"
     echo
     printf "$format" run setup_ws setup_tns hold_ws hold_tns setup_in hold_in setup_out hold_out \
         unann unclk time result
@@ -50,6 +54,10 @@ for corner in "${corners[@]}"; do
             for section in "${sections[@]}"; do
                 grep -qxF "== $section ==" "$report" || problems+=("no section '$section'")
             done
+            # A report timed under other constraints fails, so that B0's table
+            # never passes on reports made without B0's margins.
+            expected=$(echo ${sdc_files//%s/$mode} | sed 's/ /, /g')
+            grep -qxF "constraints    $expected" "$report" || problems+=("constraints other than $expected")
             line=$(sed -n '/^== Summary ==$/{n;p}' "$report")
             read -r tag pairs <<< "$line"
             if [ "$tag" = FLAT ]; then

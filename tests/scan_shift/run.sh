@@ -4,9 +4,13 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/scan_shift
-mkdir -p "$build"
 cd "$root"
+out=${SCAN_OUT:-build/scan_shift}
+case $out in
+  /*) build=$out ;;
+  *) build=$root/$out ;;
+esac
+mkdir -p "$build"
 
 if [ -z "${FLOW_HOME:-}" ]; then
   echo "scan_shift FAIL: FLOW_HOME is not set"
@@ -40,6 +44,7 @@ if [ -z "$netlist" ]; then
     || { echo "scan_shift FAIL: openroad could not write $netlist"; exit 1; }
   echo "netlist from $database"
 fi
+[ -s "$netlist" ] || { echo "scan_shift FAIL: no netlist $netlist"; exit 1; }
 
 # Chains as stitched
 python3 tests/scan_shift/trace_chains.py "$netlist" | tee "$build/chains.txt" \

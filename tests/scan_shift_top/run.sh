@@ -4,9 +4,13 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/scan_shift_top
-mkdir -p "$build"
 cd "$root"
+out=${SCAN_OUT:-build/scan_shift_top}
+case $out in
+  /*) build=$out ;;
+  *) build=$root/$out ;;
+esac
+mkdir -p "$build"
 
 if [ -z "${FLOW_HOME:-}" ]; then
   echo "scan_shift_top FAIL: FLOW_HOME is not set"
@@ -48,6 +52,7 @@ if [ -z "$top_netlist" ]; then
   [ -s "$top_netlist" ] || { echo "scan_shift_top FAIL: openroad wrote no $top_netlist"; exit 1; }
   echo "top netlist from $database"
 fi
+[ -s "$top_netlist" ] || { echo "scan_shift_top FAIL: no top netlist $top_netlist"; exit 1; }
 head_netlist=${HEAD_NETLIST:-build/sau_head/views/sau_head.v}
 [ -f "$head_netlist" ] || { echo "scan_shift_top FAIL: no partition netlist $head_netlist"; exit 1; }
 echo "partition netlist $head_netlist"
