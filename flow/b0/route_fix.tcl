@@ -127,8 +127,13 @@ if {[llength $new_cells] || [llength $resized_cells]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  # 20 iterations: on h12 the last five of 12 left 4, 4, 3, 3 and 2
+  # violations, still falling, the last two M2 spacings of a scan-enable net
+  # to bank 2's obstruction. A route that kept the other wires and took
+  # that net again stopped on DRT-1231 (an SE pin of u_gather without access),
+  # as A0's repair stages had, so the full route goes on instead.
   detailed_route \
-    -droute_end_iter 12 \
+    -droute_end_iter 20 \
     -output_drc $out/reports/5_fix_drc.rpt \
     -save_guide_updates \
     -verbose 1
