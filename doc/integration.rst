@@ -504,9 +504,13 @@ Revision B0
 B0 is an ECO on the routed A0 partition and top, and it must meet hold with
 10 ps of uncertainty (A0: 5 ps) and transition with 110 ps (A0: 150 ps). The
 two margins are read after each mode's A0 constraints, and nothing else in
-the constraints changes. The ECO runs at each level in the func mode, then the
-shift mode, then routes the touched nets only, and the top uses the B0
-partition's views.
+the constraints changes. At each level the ECO runs in the func mode, then
+the shift mode; B0's route then lays every signal net again along its A0
+guides, on A0's layers (the partition M2 to M6, the top M2 to M7 with its
+clock on M6 and M7); a last-violation stage sizes the drivers of nets that
+this route made slow, on B0's own extraction, repairs hold, and routes again;
+the final stage adds fill and writes the database, netlist and parasitics.
+The top uses the B0 partition's views.
 
 .. list-table::
    :header-rows: 1
@@ -539,13 +543,15 @@ in these notes apart from the two margins holds for both revisions. The clock
 latencies of B0 will differ from A0's only by the loads that the ECO puts on
 the tree, and this has not been measured.
 
-On h7 the ECO sized the two constant AND3x1 drivers and seven scan flops and
-buffered three nets, 0.05% of instances, with no hold cell needed and the
-hold-buffer share at 5.20%. On t8 it added 65 cells and resized 20, 0.25% of
-instances. Both figures are before the ECO route. The partition's ECO route
-stopped on a pin without access (DRT-1231, the SI pin of
-``u_softmax/stage_sum[9]``, a net the ECO had not touched), so no B0
-database is routed and no B0 view exists.
+On h12 the partition's ECO added 78 cells, resized 109 and moved 30 (0.23%
+of instances) with A0's clock tree unchanged, and its sign-off failed only
+on 15 pins over 110 ps. The last-violation stage clears them on B0's
+extraction (5 cells added, 21 resized), and its route has not yet ended
+without markers (run record *B0: the partition's last-violation route, the
+top's scripts*). The top's ECO
+was tried on t14 with A0's partition views only: 174 cells added, 110
+resized and 41 moved (0.74%), hold +3.1 ps before its route. No B0
+database has been signed off, and no B0 view of the top has been written.
 
 Known misses
 ============
@@ -569,8 +575,9 @@ these scripts.
      - Partition, B0 on h12: 15 pins over 110 ps after B0's route (worst
        151.6 ps), setup +17.9 ps, hold +2.6 ps with the 10 ps uncertainty,
        0.23% of instances added or moved, A0's clock tree unchanged
-     - A last-violation stage routes the partition again; its second run
-       had not ended. The B0 top is not built.
+     - The last-violation stage clears the 15 pins on B0's extraction; its
+       route ended with 2 markers and now runs to 20 iterations, not yet
+       run. The B0 top is not built on B0's partition.
 
 The functional bench leaves three mutants alive, all in logic that this top
 never drives into a state where they act (the queue count of a bank queue,

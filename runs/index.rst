@@ -430,3 +430,25 @@ routing.
      - 6,541.3
      - 0.23% added or moved by the ECO; 15 pins over 110 ps after the route
      - Supply vias at the macro edges, the top on final views, B0's last violations
+   * - B0 on h12, last-violation stage
+     - sau_head, revision B0
+     - third run of the last-violation stage on B0's route: repair on B0's extraction, full route (12 iterations, 2 markers left, stage stopped)
+     - +14.3
+     - 0
+     - +3.3
+     - 0
+     - 2 router markers
+     -
+     - 5 cells added, 21 resized; no pin over 110 ps on the extraction before the route
+     - B0: the partition's last-violation route, the top's scripts
+   * - B0 top trial on t14
+     - sau_top, revision B0 scripts on A0's partition views
+     - ECO in both modes (a test of the scripts, not a B0 result); route stopped after its first iteration
+     - +8.0
+     - 0
+     - +3.1
+     -
+     - 1,027 after the first route iteration, no wire on M8
+     -
+     - 0.74% added or moved (174 added, 110 resized, 41 moved), clock tree unchanged
+     - B0: the partition's last-violation route, the top's scripts

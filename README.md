@@ -20,12 +20,19 @@ scan shift simulations of the partition and of all 36 top chains, the four-state
 check and the measurements pass. h12 is h11 with the macro grid's supply vias at the pin edge of three macros moved
 clear of the router's wire ends, which removed the M4.S.2 markers that the top's deck had found
 (`runs/closure-macro-edge-vias-and-b0-fix.rst`). These passes come from stage-by-stage builds: one whole `make
-signoff` from a clean checkout has not run since h7 and t8 (`runs/make-signoff.rst`). Revision B0 is not signed off.
+signoff` from a clean checkout has not run since h7 and t8 (`runs/make-signoff.rst`); one started on these scripts
+reached the partition's routed hold stage when the work stopped, with no result. Revision B0 is not signed off.
 On h12 its ECO (0.23% of instances, A0's clock tree unchanged) and route pass 28 of 29 checks of `signoff run`,
-setup and hold with B0's 10 ps uncertainty included, and fail on 15 pins over B0's 110 ps transition limit. A
-last-violation stage for B0 now sizes those drivers on B0's own extraction and routes again; its second run had not
-ended when these figures were committed. The B0 top is not built. The partition's figures come from run h12 (scripts
-of commit 17c8bbb), the top's from t14 (the same scripts, on h12's views). The table gives, for each target, the
+setup and hold with B0's 10 ps uncertainty included, and fail on 15 pins over B0's 110 ps transition limit. B0's
+last-violation stage clears those pins on B0's own extraction (setup +14.3 ps, hold +3.3 ps, no pin over 110 ps),
+but its route ended its 12 iterations with 2 markers, M2 spacings of a scan-enable net to bank 2, the count still
+falling; the stage now routes to 20 iterations, and that run has not been made
+(`runs/b0-fix-route-and-top-scripts.rst`). The B0 top's scripts are complete (A0's top routing layers, delay cells
+on short input-port paths, the last-violation stage, the hand-off views) and its ECO was tried on t14 with A0's
+partition views (0.74% of instances, hold +3.1 ps); it is not built on B0's partition. B0's project checks (flat
+timing, IR sum, scan shift, the reset simulation on the netlists, SLVT and hold-buffer share) are written and were
+seen failing once, but have no B0 figure yet. The partition's figures come from run h12 (scripts of commit 17c8bbb),
+the top's from t14 (the same scripts, on h12's views). The table gives, for each target, the
 newest measured figure and its run.
 
 | Target | Limit | A0, measured | Run | B0 (110 ps transition, 10 ps hold uncertainty) |
@@ -39,19 +46,19 @@ newest measured figure and its run.
 | sau_top die area | at most 219,000 um2 | 214,138 um2 (828.738 x 258.39 um) | t9 floorplan | same outline |
 | sau_head setup at SS, routed | WNS 0 | +15.3 ps (h10: +11.7 ps) | h12 sign-off | +17.9 ps (B0 on h12, sign-off) |
 | sau_head hold at FF, routed | 0 | +6.6 ps (h10: +12.0 ps) | h12 sign-off | +2.6 ps with B0's 10 ps uncertainty (B0 on h12, sign-off) |
-| sau_head transition | 150 ps (B0: 110 ps) | 0 pins over, worst 143.8 ps; no clock pin over 100 ps (h10: 3 over 150 ps, worst 183.4 ps on a clock pin) | h12 sign-off | 15 pins over 110 ps, worst 151.6 ps, on four signal nets; no clock pin over 110 ps (B0 on h12, sign-off) |
-| sau_head router and deck markers | 0 | 0 and 0 on the deck's sampled windows; LVS passes. The 74 supply vias per partition that stood 39 nm from wire ends at three macros' pin edge (M4.S.2, found by the top's deck) now stand 44 nm away | h12 sign-off, and the top's deck on t14 | 0 router markers; deck and LVS pass (B0 on h12, sign-off) |
+| sau_head transition | 150 ps (B0: 110 ps) | 0 pins over, worst 143.8 ps; no clock pin over 100 ps (h10: 3 over 150 ps, worst 183.4 ps on a clock pin) | h12 sign-off | 15 pins over 110 ps, worst 151.6 ps, on four signal nets; no clock pin over 110 ps (B0 on h12, sign-off); none over 110 ps on B0's extraction after the last-violation stage's repair, before its route |
+| sau_head router and deck markers | 0 | 0 and 0 on the deck's sampled windows; LVS passes. The 74 supply vias per partition that stood 39 nm from wire ends at three macros' pin edge (M4.S.2, found by the top's deck) now stand 44 nm away | h12 sign-off, and the top's deck on t14 | 0 router markers; deck and LVS pass (B0 on h12, sign-off); the last-violation stage's route left 2 markers (third run) |
 | sau_top router and deck markers | 0 | 0 router; the deck passes on its 432 of 2,158 windows (t12: 102 M4.S.2 markers from the partition's layout; t8: 8 M8 markers) | t14 sign-off | not built |
 | sau_head static drop (partition share) | 0.5% | VDD 0.399%, VSS 0.419% | h12 sign-off | passes (B0 on h12, sign-off) |
 | sau_head port registers from the mean of all registers | 55.6 ps | 33.5 ps at SS, 37.0 ps at TT, 38.5 ps at FF, 0 of 565 over (h10: 40.0 ps at SS) | h12 sign-off | passes (B0 on h12, sign-off) |
 | sau_head clock-pin slew at TT | 60 ps | 42.5 ps (h9b: 74.4 ps on 110 pins) | h12 sign-off | passes (B0 on h12, sign-off) |
 | sau_top setup at SS, routed | WNS 0 | +17.0 ps (t13: +13.5 ps; t12: -9.2 ps on 12 fill inputs) | t14 sign-off | not built |
 | sau_top power | none set | 377.62 mW (TT, workload; each partition 46.05 mW) | t14 sign-off | |
-| sau_top hold | 0 | +3.2 ps at FF (t13: +3.9 ps; t8: -54.3 ps in shift) | t14 sign-off | 2 endpoints, worst -1.1 ps (func, FF) on t14, before any ECO |
+| sau_top hold | 0 | +3.2 ps at FF (t13: +3.9 ps; t8: -54.3 ps in shift) | t14 sign-off | 2 endpoints, worst -1.1 ps (func, FF) on t14, before any ECO; +3.1 ps after the ECO's trial on t14, before its route |
 | sau_top top routing layer | M7 | no wire on M8 (t8: 154 clock nets on M8) | t14 | not built |
 | sau_top port registers from the mean of all registers | 55.6 ps | -17.4 to +21.9 ps at SS, 0 of 3,208 over (t11: 90.8 ps) | t14 (flow report; sign-off clocks check passes) | not built |
 | sau_top clock-pin slew at TT | 60 ps | passes (t12: 43.6 ps; t11: 60.5 ps on 4 pins) | t14 sign-off | not built |
-| sau_top transition | 150 ps (B0: 110 ps) | 0 pins over (t8: 2 over, worst 178.3 ps) | t14 sign-off | 99 pins over 110 ps at SS on t14, before any ECO |
+| sau_top transition | 150 ps (B0: 110 ps) | 0 pins over (t8: 2 over, worst 178.3 ps) | t14 sign-off | 99 pins over 110 ps at SS on t14, before any ECO; none after the ECO's trial on t14, before its route |
 | sau_top static drop (top share) | 2.5% | VDD 1.529%, VSS 1.514% (t11: VSS 2.634%) | t14 sign-off | not built |
 | Static drop of both levels added | at most 3% | VDD 1.927%, VSS 1.933% | `make ir-sum`, h12 and t14 | not built |
 | Flat timing across the levels | slack 0 | pass at every corner and mode: setup +1.4 ps (func, SS), hold +6.6 ps (FF) (h7 and t8: hold -58.6 ps) | `make flat-timing`, h12 and t14 | not built |
@@ -61,7 +68,7 @@ newest measured figure and its run.
 | Top channels | at most 10 um | 8.072 um | t14 (`make measure`) | same outline |
 | SLVT share | at most 28% | 0% | h12 (`make measure`) | not built |
 | Hold-buffer share of partition cell area | under 8% (B0) | 4.97% | h12 (`make measure`) | 5.20% after the ECO on h7, before its route |
-| Instances added or moved by B0 | at most 2% per level | | | 0.23% on h12 (78 added, 30 moved) by the ECO; the last-violation stage adds 5 and resizes 21; 0.25% on t8 |
+| Instances added or moved by B0 | at most 2% per level | | | 0.23% on h12 (78 added, 30 moved) by the ECO; the last-violation stage adds 5 and resizes 21; top: 0.74% in a trial of the ECO on t14 with A0's partition views |
 | Starting utilization of the partition | 56% | 56.15% | h8 (`make check-head`) | |
 | Bench, coverage, mutants at both levels | pass | pass (mutants 29/30 and 19/20 at sau_head, 30/30 and 19/20 at sau_top; the three survivors are unreachable from the top, `runs/verification-checks.rst`) | h12 and t14 sign-off | RTL unchanged |
 | Full `signoff run` at both levels | SIGNOFF PASS | sau_head: SIGNOFF PASS, 28 checks (h12); sau_top: SIGNOFF PASS, 29 checks (t14 on h12's views) | h12, t14 | sau_head: SIGNOFF FAIL, 28 of 29 checks pass, electrical fails on 15 pins (B0 on h12); sau_top: not built |
@@ -73,10 +80,12 @@ checkout, the flat-timing and IR-sum scripts, the scan shift simulations, the fo
 hold-buffer, channel and untimed-net checks, and CI. Revision A0 signs off at both levels (SIGNOFF PASS, h12 and t14),
 and on that pair flat timing, the IR sum, the scan shift simulations, the untimed-net check and the measurements pass.
 
-Open: revision B0, with its figures in `signoff/pending` (on h12, 15 pins over 110 ps after B0's route, the
-last-violation stage's second run not ended; the B0 top not built); and one whole `make signoff` from a clean
-checkout, which builds both revisions at both levels and has not run on these scripts (its stages took about 6 h for
-the partition in h9 to h11, 2 h 15 min for t14 and about 3.5 h for B0 on h12).
+Open: revision B0, with its figures in `signoff/pending`: on h12, 15 pins over 110 ps after B0's route, cleared on
+B0's extraction by the last-violation stage, whose route ended with 2 markers and now runs to 20 iterations, not yet
+run; the B0 top built on B0's partition, its sign-off and B0's project checks on it; and one whole `make signoff` from
+a clean checkout, which builds both revisions at both levels and has not run to its end on these scripts (its stages
+take about 6 h for the partition, 2 h 15 min for the top and about 4 h for B0's partition, with B0's top and the
+sign-off runs after them, more than one working session; the start made here reached the partition's hold stage).
 
 ## Tools
 
@@ -97,7 +106,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD with 
 | `make reset-xcheck`, `scan-shift`, `scan-shift-top`, `measure` | the four-state reset simulation, the scan shift simulations of the partition and of every top chain, and the SLVT, hold-buffer and channel measurements |
 | `make flat-timing`, `ir-sum` | flat timing of the top with its eight partitions at every corner and mode, and the two levels' static drops added |
 | `make untimed-nets` | the nets that the flow's timer leaves without a transition, on each level's final database |
-| `make b0-head`, `b0-top`, `b0-worklist`, `b0-checks`, `b0-test-checks`, `b0-signoff` | revision B0 from A0's routed databases: the ECO stages, the work list on A0, the B0 checks and their failing cases, and B0's sign-off |
+| `make b0-head`, `b0-top`, `b0-worklist`, `b0-checks`, `b0-test-checks`, `b0-project-checks`, `b0-signoff` | revision B0 from A0's routed databases: the ECO, route, last-violation and final stages with the hand-off views of both levels, the work list on A0, the B0 checks and their failing cases, B0's flat timing, IR sum, scan shift, netlist reset simulation and measurements, and B0's sign-off |
 | `make signoff` | both levels to GDS, `signoff run` at each level, the project's own checks, then revision B0 the same way |
 
 Results go to `build/`, which is never committed.
