@@ -108,10 +108,10 @@ HB4 cells, a BUFx2 and a BUFx4 that A0 put there; the repair did not add a
 third delay on that path although setup had +102.6 ps. The input-hold step
 is the one that A0's hold stage at the top already has for the same case.
 
-The trial route (4 threads) read 1,027 violations after its first iteration,
-with no wire on M8 (M2 94.6 mm, M3 91.2 mm, M4 68.1 mm, M5 9.9 mm, M6 29.8 mm,
-M7 4.7 mm). It was stopped after that to leave the partition's route the
-memory.
+The trial route (4 threads) read 7,039 violations after its first iteration
+and 1,027 after its second, with no wire on M8 (M2 94.6 mm, M3 91.2 mm,
+M4 68.1 mm, M5 9.9 mm, M6 29.8 mm, M7 4.7 mm). It was stopped there to leave
+the partition's route the memory.
 
 B0's project checks
 ===================
