@@ -58,6 +58,8 @@ Two probes on the rejected database, outside the flow:
   ``DRT-1231: Pin u_gather/staged_a[56]$_DFF_P_/SE does not have access
   point``, and the session stopped.
 * No wire removed, detailed route: the same DRT-1231 on the same pin.
+* The marker net's wire and those of the 30 other nets on the cells that it
+  reaches removed: the same DRT-1231 on the same pin.
 
 A route that keeps the existing wires cannot reach that pin, as in A0's
 repair stages, so the markers are left to the full route. The count was
