@@ -115,6 +115,26 @@ and 1,027 after its second, with no wire on M8 (M2 94.6 mm, M3 91.2 mm,
 M4 68.1 mm, M5 9.9 mm, M6 29.8 mm, M7 4.7 mm). It was stopped there to leave
 the partition's route the memory.
 
+The trial went on through B0's route on A0's top layers (6 threads,
+46 min 33 s): 0 markers, no wire on M8 (M5 10.0 mm, M6 29.8 mm, M7 4.6 mm).
+On the route's own extraction the top then read setup -6.0 ps at SS, on the
+path from ``fill_data[107]`` through four HB4 cells that A0 put in for hold
+(the ECO had timed it at +8.0 ps without the new wires), hold +3.8 ps, and 18
+pins over 110 ps (worst 133.5 ps at ``place7151/A``). The last-violation
+stage, run up to its route, sized 42 drivers and added one buffer, and left
+``fill_data_q[40]/QN`` at 111.1 ps: the sizing had put an INVx8 in place of
+the INVx4 that it drives. Two changes followed, both in the stage for either
+level (commit after c37c93b):
+
+* the sizing runs up to three rounds, so a driver that a sized cell loads
+  more is sized in turn;
+* paths within 10 ps of setup take LVT cells on B0's extraction, as in the
+  ECO, before the hold repair (which keeps a setup margin of 0).
+
+Run again up to its route, the stage swapped 10 cells to LVT and read setup
++23.8 ps, hold +3.8 ps and no pin over 110 ps, with 1 cell added and 53
+resized (112 nets to route again). Its route was not run.
+
 B0's project checks
 ===================
 

@@ -29,9 +29,14 @@ global_route -start_incremental
 # a 36 um net of a BUFx3 at 119 ps, a 24-load net at 112 ps). Their drivers
 # are sized up on B0's extracted wires, to 100 ps so that the route that
 # follows keeps them under 110 ps.
+# A sized cell's larger input loads its own driver (in the trial on t14,
+# _262_ from INVx4 to INVx8 took fill_data_q[40]/QN to 111.1 ps), so the
+# sizing runs again on what it changed, three rounds at most.
 set_max_transition 100 [current_design]
-foreach corner $corners {
-  upsize_slow_drivers $corner b0fix
+for {set round 0} {$round < 3} {incr round} {
+  foreach corner $corners {
+    upsize_slow_drivers $corner b0fix
+  }
 }
 
 # Slew buffers sized to their driver
@@ -62,6 +67,16 @@ foreach inst [get_cells -quiet -hierarchical *b0fix_slew_buffer*] {
 }
 read_sdc flow/b0/margins.sdc
 report_check_types -max_slew -violators -digits 1
+
+# Setup on B0's route
+# B0's route lays the top's input paths again. In a trial on t14 the path from
+# fill_data[107], four HB4 cells that A0 put in for hold, came out at -6.0 ps
+# at SS after B0's route, where the ECO had timed it at +8.0 ps without the new
+# wires. Paths within 10 ps of setup take LVT cells on B0's extraction, as in
+# the ECO, and the hold repair below keeps a setup margin of 0.
+source flow/vt_swap.tcl
+swap_thresholds [lindex $corners 0] 10 12
+report_worst_slack -max -digits 1
 
 # Hold with B0's uncertainty
 # Function mode only, in which the resized drivers' paths are timed. A session
