@@ -124,7 +124,7 @@ pins over 110 ps (worst 133.5 ps at ``place7151/A``). The last-violation
 stage, run up to its route, sized 42 drivers and added one buffer, and left
 ``fill_data_q[40]/QN`` at 111.1 ps: the sizing had put an INVx8 in place of
 the INVx4 that it drives. Two changes followed, both in the stage for either
-level (commit after c37c93b):
+level (commit 30a27c1):
 
 * the sizing runs up to three rounds, so a driver that a sized cell loads
   more is sized in turn;

@@ -443,12 +443,12 @@ routing.
      - B0: the partition's last-violation route, the top's scripts
    * - B0 top trial on t14
      - sau_top, revision B0 scripts on A0's partition views
-     - ECO in both modes (a test of the scripts, not a B0 result); route stopped after its second iteration
-     - +8.0
+     - ECO in both modes (a test of the scripts, not a B0 result), B0's route, the last-violation stage up to its route
+     - +23.8 (-6.0 after B0's route)
      - 0
-     - +3.1
-     -
-     - 7,039 and 1,027 after the first two route iterations, no wire on M8
+     - +3.8
+     - 0
+     - 0 router markers after B0's route, no wire on M8
      -
      - 0.74% added or moved (174 added, 110 resized, 41 moved), clock tree unchanged
      - B0: the partition's last-violation route, the top's scripts

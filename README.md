@@ -52,10 +52,10 @@ newest measured figure and its run.
 | sau_head static drop (partition share) | 0.5% | VDD 0.399%, VSS 0.419% | h12 sign-off | passes (B0 on h12, sign-off) |
 | sau_head port registers from the mean of all registers | 55.6 ps | 33.5 ps at SS, 37.0 ps at TT, 38.5 ps at FF, 0 of 565 over (h10: 40.0 ps at SS) | h12 sign-off | passes (B0 on h12, sign-off) |
 | sau_head clock-pin slew at TT | 60 ps | 42.5 ps (h9b: 74.4 ps on 110 pins) | h12 sign-off | passes (B0 on h12, sign-off) |
-| sau_top setup at SS, routed | WNS 0 | +17.0 ps (t13: +13.5 ps; t12: -9.2 ps on 12 fill inputs) | t14 sign-off | not built |
+| sau_top setup at SS, routed | WNS 0 | +17.0 ps (t13: +13.5 ps; t12: -9.2 ps on 12 fill inputs) | t14 sign-off | not built (a trial on t14 with A0's partition views read -6.0 ps after B0's route and +23.8 ps after the last-violation stage's LVT swap, before its route) |
 | sau_top power | none set | 377.62 mW (TT, workload; each partition 46.05 mW) | t14 sign-off | |
 | sau_top hold | 0 | +3.2 ps at FF (t13: +3.9 ps; t8: -54.3 ps in shift) | t14 sign-off | 2 endpoints, worst -1.1 ps (func, FF) on t14, before any ECO; +3.1 ps after the ECO's trial on t14, before its route |
-| sau_top top routing layer | M7 | no wire on M8 (t8: 154 clock nets on M8) | t14 | not built |
+| sau_top top routing layer | M7 | no wire on M8 (t8: 154 clock nets on M8) | t14 | not built (no wire on M8 in the trial's route on t14) |
 | sau_top port registers from the mean of all registers | 55.6 ps | -17.4 to +21.9 ps at SS, 0 of 3,208 over (t11: 90.8 ps) | t14 (flow report; sign-off clocks check passes) | not built |
 | sau_top clock-pin slew at TT | 60 ps | passes (t12: 43.6 ps; t11: 60.5 ps on 4 pins) | t14 sign-off | not built |
 | sau_top transition | 150 ps (B0: 110 ps) | 0 pins over (t8: 2 over, worst 178.3 ps) | t14 sign-off | 99 pins over 110 ps at SS on t14, before any ECO; none after the ECO's trial on t14, before its route |
