@@ -19,7 +19,7 @@ $(B0_HEAD)/stamps/eco.hash: FORCE
 $(B0_HEAD)/stamps/route.hash: FORCE
 	@flow/stamp.sh $@ flow/b0/route.tcl flow/b0/session.tcl
 $(B0_HEAD)/stamps/fix.hash: FORCE
-	@flow/stamp.sh $@ flow/b0/route_fix.tcl $(B0_SESSION)
+	@flow/stamp.sh $@ flow/b0/route_fix.tcl flow/b0/shift_legalize.tcl $(B0_SESSION)
 $(B0_HEAD)/stamps/final.hash: FORCE
 	@flow/stamp.sh $@ flow/b0/final.tcl flow/b0/session.tcl
 $(B0_HEAD)/stamps/views.hash: FORCE
@@ -30,7 +30,7 @@ $(B0_TOP)/stamps/eco.hash: FORCE
 $(B0_TOP)/stamps/route.hash: FORCE
 	@flow/stamp.sh $@ flow/b0/route.tcl flow/b0/session.tcl
 $(B0_TOP)/stamps/fix.hash: FORCE
-	@flow/stamp.sh $@ flow/b0/route_fix.tcl $(B0_SESSION)
+	@flow/stamp.sh $@ flow/b0/route_fix.tcl flow/b0/shift_legalize.tcl $(B0_SESSION)
 $(B0_TOP)/stamps/views.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_top/views.tcl flow/sau_top/corners.tcl constraints/sau_top_func.sdc \
 	  constraints/sau_top_shift.sdc flow/b0/margins.sdc

@@ -16,6 +16,53 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -violators -digits 1
 
+# A cell that drives a clock net belongs to the clock tree
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Filler, tap and other cells without logic (is_physical)
+source flow/b0/changes.tcl
+
+# Distance from a cell's place before legalization, in um
+proc displacement {inst start dbu} {
+  lassign [dict get $start [$inst getName]] x0 y0
+  lassign [$inst getLocation] x1 y1
+  return [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+}
+
+# A cell that the shift may push aside
+proc shift_movable {inst} {
+  return [expr {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]
+    && ![is_physical [$inst getMaster]] && ![drives_clock $inst]}]
+}
+source flow/b0/shift_legalize.tcl
+
+# The placer's legalizer on the cells named in free, every other cell locked,
+# then the placement check either way
+proc legalize_edited {block free} {
+  set locked {}
+  if {[llength $free]} {
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $free} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
 set old_cells {}
 foreach inst [$block getInsts] {
   dict set old_cells [$inst getName] [[$inst getMaster] getName]
@@ -105,23 +152,47 @@ puts "b0_fix [$block getName]: cells added [llength $new_cells], resized [llengt
 # its guides, since a route that kept the other wires stopped with DRT-1231
 # in A0's repair stages.
 if {[llength $new_cells] || [llength $resized_cells]} {
-  set locked {}
+  # Legalization by shifting within rows
+  # With every other cell locked, the placer's legalizer took two OR4x1 cells
+  # sized to OR4x2 in the softmax 16 and 18 um away (h12, fourth run: about 90%
+  # of the rows' width used there, gaps of 1 to 6 sites), and their OAI22x1
+  # drivers then read 133 and 160 ps on the routed wires. Freeing the unedited
+  # cells within 6 um of the edited ones still left cells 11 um from their
+  # places (fifth run, not routed: 230 cells moved), since that legalizer takes
+  # the nearest free sites for each cell in turn rather than the least movement.
+  # Each edited cell now takes the place that costs the least movement in all,
+  # its neighbours in the row pushed aside; the placer's legalizer, with every
+  # other cell locked, takes only a cell that finds no such place.
+  # Clock-tree cells, macros and physical cells stay where they are, as B0 keeps them.
+  set dbu [$block getDbUnitsPerMicron]
+  set start {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $old_cells $name] && [dict get $old_cells $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+    dict set start [$inst getName] [$inst getLocation]
+  }
+  set edited [lmap inst [concat $new_cells $resized_cells] {$inst getName}]
+  set left_over [shift_legalize $block $edited shift_movable]
+  puts "b0_fix edited cells left for the placer's legalizer: [llength $left_over] $left_over"
+  legalize_edited $block $left_over
+  set moved 0
+  set farthest 0.0
+  foreach inst [$block getInsts] {
+    set distance [displacement $inst $start $dbu]
+    if {$distance > 0} {
+      incr moved
+      set farthest [expr {max($farthest, $distance)}]
+      puts [format "b0_fix legalized %s %s %.2f um" [$inst getName] [[$inst getMaster] getName] $distance]
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  puts [format "b0_fix legalization: %d cells moved, farthest %.2f um" $moved $farthest]
 
   set touched {}
-  foreach inst [concat $new_cells $resized_cells] {
+  set shifted {}
+  foreach inst [$block getInsts] {
+    if {[dict get $start [$inst getName]] ne [$inst getLocation]} {
+      lappend shifted $inst
+    }
+  }
+  foreach inst [concat $new_cells $resized_cells $shifted] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
