@@ -20,6 +20,8 @@ $(B0_HEAD)/stamps/route.hash: FORCE
 	@flow/stamp.sh $@ flow/b0/route.tcl flow/b0/session.tcl
 $(B0_HEAD)/stamps/fix.hash: FORCE
 	@flow/stamp.sh $@ flow/b0/route_fix.tcl flow/b0/shift_legalize.tcl $(B0_SESSION)
+$(B0_HEAD)/stamps/swap.hash: FORCE
+	@flow/stamp.sh $@ flow/b0/swap_fix.tcl $(B0_SESSION)
 $(B0_HEAD)/stamps/final.hash: FORCE
 	@flow/stamp.sh $@ flow/b0/final.tcl flow/b0/session.tcl
 $(B0_HEAD)/stamps/views.hash: FORCE
@@ -31,6 +33,8 @@ $(B0_TOP)/stamps/route.hash: FORCE
 	@flow/stamp.sh $@ flow/b0/route.tcl flow/b0/session.tcl
 $(B0_TOP)/stamps/fix.hash: FORCE
 	@flow/stamp.sh $@ flow/b0/route_fix.tcl flow/b0/shift_legalize.tcl $(B0_SESSION)
+$(B0_TOP)/stamps/swap.hash: FORCE
+	@flow/stamp.sh $@ flow/b0/swap_fix.tcl $(B0_SESSION)
 $(B0_TOP)/stamps/views.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_top/views.tcl flow/sau_top/corners.tcl constraints/sau_top_func.sdc \
 	  constraints/sau_top_shift.sdc flow/b0/margins.sdc
@@ -57,8 +61,12 @@ $(B0_HEAD)/5_fix.odb: $(B0_HEAD)/5_route.odb $(B0_HEAD)/stamps/fix.hash
 	@$(B0_MEMORY)
 	B0_LEVEL=head B0_THREADS=10 $(B0_OPENROAD) flow/b0/route_fix.tcl > $(B0_HEAD)/logs/5_fix.log 2>&1 \
 	  || (tail -20 $(B0_HEAD)/logs/5_fix.log; exit 1)
-$(B0_HEAD)/6_final.odb: $(B0_HEAD)/5_fix.odb $(B0_HEAD)/stamps/final.hash
-	B0_LEVEL=head B0_ROUTED=5_fix $(B0_OPENROAD) flow/b0/final.tcl > $(B0_HEAD)/logs/6_final.log 2>&1 \
+# Pins that the last route left over the limit: threshold swap of their drivers, no wire change
+$(B0_HEAD)/5_swap.odb: $(B0_HEAD)/5_fix.odb $(B0_HEAD)/stamps/swap.hash
+	B0_LEVEL=head $(B0_OPENROAD) flow/b0/swap_fix.tcl > $(B0_HEAD)/logs/5_swap.log 2>&1 \
+	  || (tail -20 $(B0_HEAD)/logs/5_swap.log; exit 1)
+$(B0_HEAD)/6_final.odb: $(B0_HEAD)/5_swap.odb $(B0_HEAD)/stamps/final.hash
+	B0_LEVEL=head B0_ROUTED=5_swap $(B0_OPENROAD) flow/b0/final.tcl > $(B0_HEAD)/logs/6_final.log 2>&1 \
 	  || (tail -20 $(B0_HEAD)/logs/6_final.log; exit 1)
 
 # GDS, as for A0
@@ -113,8 +121,11 @@ $(B0_TOP)/5_fix.odb: $(B0_TOP)/5_route.odb $(B0_TOP)/stamps/fix.hash
 	@$(B0_MEMORY)
 	B0_LEVEL=top B0_HEAD_VIEWS=$(B0_TOP) B0_THREADS=6 $(B0_OPENROAD) flow/b0/route_fix.tcl > $(B0_TOP)/logs/5_fix.log 2>&1 \
 	  || (tail -20 $(B0_TOP)/logs/5_fix.log; exit 1)
-$(B0_TOP)/6_final.odb: $(B0_TOP)/5_fix.odb $(B0_TOP)/stamps/final.hash
-	B0_LEVEL=top B0_ROUTED=5_fix B0_HEAD_VIEWS=$(B0_TOP) $(B0_OPENROAD) flow/b0/final.tcl > $(B0_TOP)/logs/6_final.log 2>&1 \
+$(B0_TOP)/5_swap.odb: $(B0_TOP)/5_fix.odb $(B0_TOP)/stamps/swap.hash
+	B0_LEVEL=top B0_HEAD_VIEWS=$(B0_TOP) $(B0_OPENROAD) flow/b0/swap_fix.tcl > $(B0_TOP)/logs/5_swap.log 2>&1 \
+	  || (tail -20 $(B0_TOP)/logs/5_swap.log; exit 1)
+$(B0_TOP)/6_final.odb: $(B0_TOP)/5_swap.odb $(B0_TOP)/stamps/final.hash
+	B0_LEVEL=top B0_ROUTED=5_swap B0_HEAD_VIEWS=$(B0_TOP) $(B0_OPENROAD) flow/b0/final.tcl > $(B0_TOP)/logs/6_final.log 2>&1 \
 	  || (tail -20 $(B0_TOP)/logs/6_final.log; exit 1)
 
 # Merged GDS with the B0 partition

@@ -1,7 +1,7 @@
 # Revision B0 fill, final database, DEF, netlist and parasitics, either level
 
-# The partition's last-violation stage writes 5_fix.odb; the top ends at its route
-set routed [expr {[info exists ::env(B0_ROUTED)] ? $::env(B0_ROUTED) : "5_route"}]
+# B0_ROUTED names the routed database: 5_swap, after the last-violation stage and the threshold swap
+set routed [expr {[info exists ::env(B0_ROUTED)] ? $::env(B0_ROUTED) : "5_swap"}]
 set ::env(B0_DB) build/sau_$::env(B0_LEVEL)_b0/$routed.odb
 source flow/b0/session.tcl
 set out build/sau_${level}_b0
