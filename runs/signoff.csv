@@ -13,18 +13,18 @@ sau_head,synth_cells,37283
 sau_head,timed_endpoints,24752
 sau_head,wire_length_um,366243
 sau_head_b0,bench_tile_cycles,130
-sau_head_b0,cell_area_um2,6541.27
+sau_head_b0,cell_area_um2,6543.66
 sau_head_b0,core_area_um2,21065.7
 sau_head_b0,die_area_um2,21418.7
 sau_head_b0,excepted_endpoints,0
 sau_head_b0,exceptions,2
-sau_head_b0,hold_slack_ns,0.002562
+sau_head_b0,hold_slack_ns,0.00334
 sau_head_b0,period_ns,1.111
-sau_head_b0,power_mw,46.0559
-sau_head_b0,setup_slack_ns,0.017858
+sau_head_b0,power_mw,46.0586
+sau_head_b0,setup_slack_ns,0.018734
 sau_head_b0,synth_cells,47885
 sau_head_b0,timed_endpoints,24752
-sau_head_b0,wire_length_um,364983
+sau_head_b0,wire_length_um,365261
 sau_top,bench_tile_cycles,130
 sau_top,cell_area_um2,4595.53
 sau_top,core_area_um2,212965

@@ -93,7 +93,15 @@ $(B0_HEAD)/views/sau_head_func.sdc: $(B0_HEAD)/6_final.odb $(B0_HEAD)/stamps/vie
 	  $(B0_OPENROAD) flow/sau_head/views.tcl > $(B0_HEAD)/logs/7_views.log 2>&1 \
 	  || (tail -20 $(B0_HEAD)/logs/7_views.log; exit 1)
 
-b0-head: $(B0_HEAD)/6_final.gds $(B0_HEAD)/views/sau_head_func.sdc $(B0_HEAD)/views/sau_head_slow.lib $(B0_HEAD)/views/sau_head_fast.lib \
+# Routed pictures, as for A0
+$(B0_HEAD)/reports/6_final.png: $(B0_HEAD)/6_final.gds flow/route_image.py
+	klayout -zz -rd gds=$(B0_HEAD)/6_final.gds -rd image=$@ -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -r flow/route_image.py
+$(B0_TOP)/reports/6_final.png: $(B0_TOP)/6_final.gds flow/route_image.py
+	klayout -zz -rd gds=$(B0_TOP)/6_final.gds -rd image=$@ -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -r flow/route_image.py
+
+b0-head: $(B0_HEAD)/reports/6_final.png $(B0_HEAD)/6_final.gds $(B0_HEAD)/views/sau_head_func.sdc $(B0_HEAD)/views/sau_head_slow.lib $(B0_HEAD)/views/sau_head_fast.lib \
   $(B0_HEAD)/views/sau_head_typical.lib
 
 # The top times the B0 partition through its views, renamed by corner as for A0
@@ -154,7 +162,7 @@ $(B0_TOP)/views/sau_top_%.lib: $(B0_TOP)/6_final.odb $(B0_TOP)/stamps/views.hash
 $(B0_TOP)/views/sau_top.gds: $(B0_TOP)/6_final.gds
 	cp $< $@
 
-b0-top: $(B0_TOP)/6_final.gds $(addprefix $(B0_TOP)/views/,sau_top.gds sau_top.lef sau_top_func.sdc sau_top_shift.sdc \
+b0-top: $(B0_TOP)/reports/6_final.png $(B0_TOP)/6_final.gds $(addprefix $(B0_TOP)/views/,sau_top.gds sau_top.lef sau_top_func.sdc sau_top_shift.sdc \
   sau_top_ss.lib sau_top_ff.lib sau_top_tt.lib)
 
 # Work list on the routed A0 databases: hold endpoints at 10 ps, pins over 110 ps, instances, room at the top-k array

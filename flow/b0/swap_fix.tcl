@@ -21,10 +21,11 @@ source flow/b0/session.tcl
 set block [ord::get_db_block]
 file mkdir $out/fix
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/fix/swap.spef
-read_parasitics $out/fix/swap.spef
+# The last-violation stage's extraction of this database, written after the
+# database itself. Extracting here would drop the router's patches from the
+# database that this stage writes: a first version did, and the sign-off's
+# deck then read 15,547 V1 enclosures and 1,962 corner spacings on M2 and M3.
+read_parasitics $out/fix/fix.spef
 read_mode func
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
