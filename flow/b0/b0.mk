@@ -77,6 +77,16 @@ $(B0_HEAD)/6_final.gds: $(B0_HEAD)/6_final.odb
 	  -rd in_files="$(HEAD_CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(B0_HEAD)/klayout.lyt \
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(B0_HEAD)/logs/6_gds.log 2>&1
 
+# The partition's hand-off abstract
+# The top is laid out around A0's abstract, and B0 keeps outline, pins and the
+# top's layout. B0's own abstract came out with its obstructions 12 nm short of
+# A0's on the right edge (93.539 against 93.551 um), and the top's sign-off
+# failed on the difference (macros: lef/sau_head). A0's abstract is the B0
+# partition's view if B0's own has the same size and pins and obstructions
+# within A0's; else the rule fails.
+$(B0_HEAD)/views/sau_head.lef: $(B0_HEAD)/6_final.odb build/sau_head/views/sau_head.lef flow/b0/abstract_check.py
+	python3 flow/b0/abstract_check.py $(B0_HEAD)/views/sau_head_own.lef build/sau_head/views/sau_head.lef $@
+
 # Timing views from A0's script, pointed at the B0 database
 $(B0_HEAD)/views/sau_head_%.lib: $(B0_HEAD)/6_final.odb $(B0_HEAD)/stamps/views.hash
 	VIEW_CORNER=$* VIEW_ODB=$(B0_HEAD)/6_final.odb VIEW_DIR=$(B0_HEAD)/views \
@@ -101,7 +111,7 @@ $(B0_TOP)/reports/6_final.png: $(B0_TOP)/6_final.gds flow/route_image.py
 	klayout -zz -rd gds=$(B0_TOP)/6_final.gds -rd image=$@ -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  -r flow/route_image.py
 
-b0-head: $(B0_HEAD)/reports/6_final.png $(B0_HEAD)/6_final.gds $(B0_HEAD)/views/sau_head_func.sdc $(B0_HEAD)/views/sau_head_slow.lib $(B0_HEAD)/views/sau_head_fast.lib \
+b0-head: $(B0_HEAD)/reports/6_final.png $(B0_HEAD)/6_final.gds $(B0_HEAD)/views/sau_head.lef $(B0_HEAD)/views/sau_head_func.sdc $(B0_HEAD)/views/sau_head_slow.lib $(B0_HEAD)/views/sau_head_fast.lib \
   $(B0_HEAD)/views/sau_head_typical.lib
 
 # The top times the B0 partition through its views, renamed by corner as for A0
@@ -137,7 +147,7 @@ $(B0_TOP)/6_final.odb: $(B0_TOP)/5_swap.odb $(B0_TOP)/stamps/final.hash
 	  || (tail -20 $(B0_TOP)/logs/6_final.log; exit 1)
 
 # Merged GDS with the B0 partition
-$(B0_TOP)/6_final.gds: $(B0_TOP)/6_final.odb $(B0_HEAD)/6_final.gds $(B0_TOP)/stamps/gds.hash
+$(B0_TOP)/6_final.gds: $(B0_TOP)/6_final.odb $(B0_HEAD)/6_final.gds $(B0_HEAD)/views/sau_head.lef $(B0_TOP)/stamps/gds.hash
 	cp $(B0_HEAD)/views/sau_head.lef $(B0_TOP)/sau_head.lef
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $(abspath $(B0_TOP))/klayout.lyt --lef-files $(TOP_CELL_LEFS) $(abspath $(B0_TOP))/sau_head.lef \
@@ -225,6 +235,14 @@ b0-test-checks: $(B0_HEAD)/6_final.odb
 	if MEASURE_DB=$(B0_TESTS)/hold_cells.odb $(B0_CHECK) flow/measure/hold_buffer_share.tcl >> $(B0_TESTS)/hold_cells.log 2>&1; then \
 	  echo "hold_buffer_share passed 9% of delay cells"; exit 1; fi
 	grep "^hold_buffer_share_sau_head .* FAIL" $(B0_TESTS)/hold_cells.log
+	sed -E '0,/^\s*RECT / s/^(\s*RECT\s+\S+\s+\S+\s+)\S+/\1 0.5/' $(B0_HEAD)/views/sau_head_own.lef > $(B0_TESTS)/pin_moved.lef
+	if python3 flow/b0/abstract_check.py $(B0_TESTS)/pin_moved.lef build/sau_head/views/sau_head.lef $(B0_TESTS)/out.lef \
+	  > $(B0_TESTS)/abstract_pin.log 2>&1; then echo "abstract_check passed a changed pin"; exit 1; fi
+	grep "^b0_abstract FAIL" $(B0_TESTS)/abstract_pin.log
+	sed -E '/^  OBS/,/^  END/ s/RECT\s+0 0 \S+ /RECT  0 0 93.88 /' $(B0_HEAD)/views/sau_head_own.lef > $(B0_TESTS)/obs_wide.lef
+	if python3 flow/b0/abstract_check.py $(B0_TESTS)/obs_wide.lef build/sau_head/views/sau_head.lef $(B0_TESTS)/out.lef \
+	  > $(B0_TESTS)/abstract_obs.log 2>&1; then echo "abstract_check passed a wider obstruction"; exit 1; fi
+	grep "^b0_abstract FAIL" $(B0_TESTS)/abstract_obs.log
 	if B0_LEVEL=head B0_MODE=func B0_DB=build/sau_head/6_final.odb TEST_OUT=$(B0_TESTS)/clock_guard \
 	  $(B0_OPENROAD) tests/b0/clock_guard.tcl > $(B0_TESTS)/clock_guard.log 2>&1; then \
 	  echo "the ECO's clock-tree guard passed a sized clock buffer"; exit 1; fi

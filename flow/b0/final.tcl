@@ -23,7 +23,8 @@ write_def $out/6_final.def
 file mkdir $out/views
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $out/views/sau_$level.v
 if {$level eq "head"} {
-  write_abstract_lef -bloat_occupied_layers $out/views/sau_head.lef
+  # B0's own abstract, which flow/b0/abstract_check.py compares with A0's
+  write_abstract_lef -bloat_occupied_layers $out/views/sau_head_own.lef
 }
 
 # Parasitics

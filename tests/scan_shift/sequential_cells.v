@@ -13,6 +13,29 @@ module SDFHx1_ASAP7_75t_R (QN, D, SE, SI, CLK);
   end
 endmodule
 
+// Larger scan flops, which B0's transition repair may choose for a flop that
+// drives a long net (the B0 top has nine SDFHx2)
+module SDFHx2_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output QN;
+  input D, SE, SI, CLK;
+
+  SDFHx1_ASAP7_75t_R flop (.QN(QN), .D(D), .SE(SE), .SI(SI), .CLK(CLK));
+endmodule
+
+module SDFHx3_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output QN;
+  input D, SE, SI, CLK;
+
+  SDFHx1_ASAP7_75t_R flop (.QN(QN), .D(D), .SE(SE), .SI(SI), .CLK(CLK));
+endmodule
+
+module SDFHx4_ASAP7_75t_R (QN, D, SE, SI, CLK);
+  output QN;
+  input D, SE, SI, CLK;
+
+  SDFHx1_ASAP7_75t_R flop (.QN(QN), .D(D), .SE(SE), .SI(SI), .CLK(CLK));
+endmodule
+
 module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA, SE, CLK;
