@@ -452,3 +452,47 @@ routing.
      -
      - 0.74% added or moved (174 added, 110 resized, 41 moved), clock tree unchanged
      - B0: the partition's last-violation route, the top's scripts
+   * - B0 on h12, last-violation stage, fourth run
+     - sau_head, revision B0
+     - last-violation stage at 20 route iterations (0 markers after 8), final stage and views
+     - +13.9
+     - 0
+     - +3.1
+     - not reported
+     - 0 router markers
+     -
+     - 13 added, 21 resized; 4 pins over 110 ps after the route (worst 160.7 ps), two resized OR4x2 cells taken 16 and 18 um by the legalizer
+     - B0: legalization by shifting, and B0's sign-off runs
+   * - B0 on h12, last-violation stage, fifth run
+     - sau_head, revision B0
+     - legalization with the cells within 6 um of far-moved cells free; stopped before its route
+     -
+     -
+     -
+     -
+     -
+     -
+     - 230 cells moved, farthest 11.29 um
+     - B0: legalization by shifting, and B0's sign-off runs
+   * - B0 on h12, last-violation stage, sixth run
+     - sau_head, revision B0
+     - shifting legalization, full route (0 markers after 9 iterations), threshold swap, final, views, ``signoff run`` (SIGNOFF PASS, 29 checks)
+     - +18.7
+     - 0
+     - +3.3
+     - not reported
+     - 0 router markers, deck passes
+     - 6,543.7
+     - 0.46% added or moved (91 added, 129 moved, 130 resized), clock tree unchanged; 113 cells moved by the legalization, farthest 4.14 um; 2 drivers to LVT by the swap; worst transition 102.8 ps
+     - B0: legalization by shifting, and B0's sign-off runs
+   * - B0 on t14, on the B0 partition
+     - sau_top, revision B0
+     - ECO in both modes on the sixth run's partition views, B0's route (0 markers after 5 iterations), last-violation stage (0 markers after 5 iterations), threshold swap (none needed), final, views, ``signoff run`` (27 checks passed; drc, levels and goals had not reported when this row was written)
+     - +24.2
+     - 0
+     - +1.7
+     - not reported
+     - 0 router markers
+     -
+     - 0.80% added or moved (175 added, 56 moved, 157 resized), clock tree unchanged; flat timing with the B0 partition: setup +8.6 ps, hold +3.3 ps; IR sum VDD 1.903%, VSS 1.933%
+     - B0: legalization by shifting, and B0's sign-off runs

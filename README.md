@@ -14,26 +14,32 @@ integration notes. The run records are in `runs/`.
 
 ## Status
 
-Not signed off as a whole. Revision A0 passes `signoff run` at both levels: the partition (run h12) and the top (run
-t14, built from synthesis on h12's views) each end with SIGNOFF PASS, and on that pair flat timing, the IR sum, the
-scan shift simulations of the partition and of all 36 top chains, the four-state reset simulation, the untimed-net
-check and the measurements pass. h12 is h11 with the macro grid's supply vias at the pin edge of three macros moved
-clear of the router's wire ends, which removed the M4.S.2 markers that the top's deck had found
-(`runs/closure-macro-edge-vias-and-b0-fix.rst`). These passes come from stage-by-stage builds: one whole `make
-signoff` from a clean checkout has not run since h7 and t8 (`runs/make-signoff.rst`); one started on these scripts
-reached the partition's routed hold stage when the work stopped, with no result. Revision B0 is not signed off.
-On h12 its ECO (0.23% of instances, A0's clock tree unchanged) and route pass 28 of 29 checks of `signoff run`,
-setup and hold with B0's 10 ps uncertainty included, and fail on 15 pins over B0's 110 ps transition limit. B0's
-last-violation stage clears those pins on B0's own extraction (setup +14.3 ps, hold +3.3 ps, no pin over 110 ps),
-but its route ended its 12 iterations with 2 markers, M2 spacings of a scan-enable net to bank 2, the count still
-falling; the stage now routes to 20 iterations, and that run has not been made
-(`runs/b0-fix-route-and-top-scripts.rst`). The B0 top's scripts are complete (A0's top routing layers, delay cells
-on short input-port paths, the last-violation stage, the hand-off views) and its ECO was tried on t14 with A0's
-partition views (0.74% of instances, hold +3.1 ps); it is not built on B0's partition. B0's project checks (flat
-timing, IR sum, scan shift, the reset simulation on the netlists, SLVT and hold-buffer share) are written and were
-seen failing once, but have no B0 figure yet. The partition's figures come from run h12 (scripts of commit 17c8bbb),
-the top's from t14 (the same scripts, on h12's views). The table gives, for each target, the
-newest measured figure and its run.
+Not signed off as a whole: one whole `make signoff` from a clean checkout has not run to its end on these scripts
+(the last full run was h7 and t8, `runs/make-signoff.rst`; one started on these scripts is at the partition's routed
+hold stage). Every pass below comes from stage-by-stage builds with the committed scripts.
+
+Revision A0 passes `signoff run` at both levels: the partition (run h12) and the top (run t14, built from synthesis on
+h12's views) each end with SIGNOFF PASS, and on that pair flat timing, the IR sum, the scan shift simulations of the
+partition and of all 36 top chains, the four-state reset simulation, the untimed-net check and the measurements pass.
+h12 is h11 with the macro grid's supply vias at the pin edge of three macros moved clear of the router's wire ends,
+which removed the M4.S.2 markers that the top's deck had found (`runs/closure-macro-edge-vias-and-b0-fix.rst`).
+
+Revision B0 passes `signoff run` in the partition, and at the top every check that has reported passes; both are built
+from h12 and t14 with the scripts of commit 09d795b (`runs/b0-shift-legalization.rst`). The partition (B0 on h12,
+sixth run of its last-violation stage): SIGNOFF PASS, 29 checks, 0.46% of instances added or moved and A0's clock tree
+unchanged, setup +18.7 ps, hold +3.3 ps with B0's 10 ps uncertainty, worst transition 102.8 ps. The last-violation
+stage now places its cells by shifting their row neighbours (farthest move 4.14 um, where the placer's legalizer had
+taken two resized cells 18 um and left four pins at up to 161 ps), and a threshold swap on the routed database cleared
+the last four pins over 110 ps without a wire change. The top on the B0 partition's views (B0 on t14: 0.80% added or
+moved, clock tree unchanged, setup +24.2 ps and hold +1.7 ps on its own extraction): `signoff run` had passed 27
+checks and was still running the deck (`drc`, which took 49 min at the top in an earlier run) when this was written,
+with `levels` and `goals` to follow, so the B0 top is not yet signed off. On that pair B0's project checks pass: flat
+timing at every corner and mode with the 10 ps hold uncertainty (setup +8.6 ps, hold +3.3 ps), the IR sum (VDD 1.903%,
+VSS 1.933%), the scan shift of the partition's 4 chains and the top's 36, the four-state reset simulation on the
+netlists (2,495 checks, 0 unknown), SLVT 0% at both levels and hold buffers 4.96% of the partition's cell area.
+
+A0's partition figures come from run h12 (scripts of commit 17c8bbb), the top's from t14 (the same scripts, on h12's
+views); B0's from the runs above. The table gives, for each target, the newest measured figure and its run.
 
 | Target | Limit | A0, measured | Run | B0 (110 ps transition, 10 ps hold uncertainty) |
 |---|---|---|---|---|
@@ -44,48 +50,53 @@ newest measured figure and its run.
 | sau_head die area | at most 21,900 um2 | 21,419 um2 (93.88 x 228.15 um) | h8 floorplan | same outline |
 | sau_head outline ratio | 1:2.3 to 1:2.7 | 1:2.45 (h7: 1:3.03) | h8 floorplan, `make check-head` | same outline |
 | sau_top die area | at most 219,000 um2 | 214,138 um2 (828.738 x 258.39 um) | t9 floorplan | same outline |
-| sau_head setup at SS, routed | WNS 0 | +15.3 ps (h10: +11.7 ps) | h12 sign-off | +17.9 ps (B0 on h12, sign-off) |
-| sau_head hold at FF, routed | 0 | +6.6 ps (h10: +12.0 ps) | h12 sign-off | +2.6 ps with B0's 10 ps uncertainty (B0 on h12, sign-off) |
-| sau_head transition | 150 ps (B0: 110 ps) | 0 pins over, worst 143.8 ps; no clock pin over 100 ps (h10: 3 over 150 ps, worst 183.4 ps on a clock pin) | h12 sign-off | 15 pins over 110 ps, worst 151.6 ps, on four signal nets; no clock pin over 110 ps (B0 on h12, sign-off); none over 110 ps on B0's extraction after the last-violation stage's repair, before its route |
-| sau_head router and deck markers | 0 | 0 and 0 on the deck's sampled windows; LVS passes. The 74 supply vias per partition that stood 39 nm from wire ends at three macros' pin edge (M4.S.2, found by the top's deck) now stand 44 nm away | h12 sign-off, and the top's deck on t14 | 0 router markers; deck and LVS pass (B0 on h12, sign-off); the last-violation stage's route left 2 markers (third run) |
-| sau_top router and deck markers | 0 | 0 router; the deck passes on its 432 of 2,158 windows (t12: 102 M4.S.2 markers from the partition's layout; t8: 8 M8 markers) | t14 sign-off | not built |
-| sau_head static drop (partition share) | 0.5% | VDD 0.399%, VSS 0.419% | h12 sign-off | passes (B0 on h12, sign-off) |
-| sau_head port registers from the mean of all registers | 55.6 ps | 33.5 ps at SS, 37.0 ps at TT, 38.5 ps at FF, 0 of 565 over (h10: 40.0 ps at SS) | h12 sign-off | passes (B0 on h12, sign-off) |
-| sau_head clock-pin slew at TT | 60 ps | 42.5 ps (h9b: 74.4 ps on 110 pins) | h12 sign-off | passes (B0 on h12, sign-off) |
-| sau_top setup at SS, routed | WNS 0 | +17.0 ps (t13: +13.5 ps; t12: -9.2 ps on 12 fill inputs) | t14 sign-off | not built (a trial on t14 with A0's partition views read -6.0 ps after B0's route and +23.8 ps after the last-violation stage's LVT swap, before its route) |
+| sau_head setup at SS, routed | WNS 0 | +15.3 ps (h10: +11.7 ps) | h12 sign-off | +18.7 ps (B0 on h12, sixth run, sign-off) |
+| sau_head hold at FF, routed | 0 | +6.6 ps (h10: +12.0 ps) | h12 sign-off | +3.3 ps with B0's 10 ps uncertainty (B0 on h12, sixth run, sign-off) |
+| sau_head transition | 150 ps (B0: 110 ps) | 0 pins over, worst 143.8 ps; no clock pin over 100 ps (h10: 3 over 150 ps, worst 183.4 ps on a clock pin) | h12 sign-off | 0 pins over 110 ps, worst 102.8 ps at SS; no clock pin over 110 ps (B0 on h12, sixth run, sign-off) |
+| sau_head router and deck markers | 0 | 0 and 0 on the deck's sampled windows; LVS passes. The 74 supply vias per partition that stood 39 nm from wire ends at three macros' pin edge (M4.S.2, found by the top's deck) now stand 44 nm away | h12 sign-off, and the top's deck on t14 | 0 router markers; deck and LVS pass (B0 on h12, sixth run, sign-off) |
+| sau_top router and deck markers | 0 | 0 router; the deck passes on its 432 of 2,158 windows (t12: 102 M4.S.2 markers from the partition's layout; t8: 8 M8 markers) | t14 sign-off | 0 router markers, routing check passes; the deck had not reported when this was written (B0 on t14) |
+| sau_head static drop (partition share) | 0.5% | VDD 0.399%, VSS 0.419% | h12 sign-off | VDD 0.403%, VSS 0.419% (B0 on h12, sixth run, sign-off) |
+| sau_head port registers from the mean of all registers | 55.6 ps | 33.5 ps at SS, 37.0 ps at TT, 38.5 ps at FF, 0 of 565 over (h10: 40.0 ps at SS) | h12 sign-off | passes (B0 on h12, sixth run, sign-off) |
+| sau_head clock-pin slew at TT | 60 ps | 42.5 ps (h9b: 74.4 ps on 110 pins) | h12 sign-off | passes (B0 on h12, sixth run, sign-off) |
+| sau_top setup at SS, routed | WNS 0 | +17.0 ps (t13: +13.5 ps; t12: -9.2 ps on 12 fill inputs) | t14 sign-off | +24.2 ps on its own extraction after the last-violation stage; the sign-off's slack check passes, 39 items (B0 on t14) |
 | sau_top power | none set | 377.62 mW (TT, workload; each partition 46.05 mW) | t14 sign-off | |
-| sau_top hold | 0 | +3.2 ps at FF (t13: +3.9 ps; t8: -54.3 ps in shift) | t14 sign-off | 2 endpoints, worst -1.1 ps (func, FF) on t14, before any ECO; +3.1 ps after the ECO's trial on t14, before its route |
-| sau_top top routing layer | M7 | no wire on M8 (t8: 154 clock nets on M8) | t14 | not built (no wire on M8 in the trial's route on t14) |
-| sau_top port registers from the mean of all registers | 55.6 ps | -17.4 to +21.9 ps at SS, 0 of 3,208 over (t11: 90.8 ps) | t14 (flow report; sign-off clocks check passes) | not built |
-| sau_top clock-pin slew at TT | 60 ps | passes (t12: 43.6 ps; t11: 60.5 ps on 4 pins) | t14 sign-off | not built |
-| sau_top transition | 150 ps (B0: 110 ps) | 0 pins over (t8: 2 over, worst 178.3 ps) | t14 sign-off | 99 pins over 110 ps at SS on t14, before any ECO; none after the ECO's trial on t14, before its route |
-| sau_top static drop (top share) | 2.5% | VDD 1.529%, VSS 1.514% (t11: VSS 2.634%) | t14 sign-off | not built |
-| Static drop of both levels added | at most 3% | VDD 1.927%, VSS 1.933% | `make ir-sum`, h12 and t14 | not built |
-| Flat timing across the levels | slack 0 | pass at every corner and mode: setup +1.4 ps (func, SS), hold +6.6 ps (FF) (h7 and t8: hold -58.6 ps) | `make flat-timing`, h12 and t14 | not built |
+| sau_top hold | 0 | +3.2 ps at FF (t13: +3.9 ps; t8: -54.3 ps in shift) | t14 sign-off | +1.7 ps with B0's 10 ps uncertainty on its own extraction; the sign-off's slack check passes (B0 on t14) |
+| sau_top top routing layer | M7 | no wire on M8 (t8: 154 clock nets on M8) | t14 | no wire on M8 (B0 on t14) |
+| sau_top port registers from the mean of all registers | 55.6 ps | -17.4 to +21.9 ps at SS, 0 of 3,208 over (t11: 90.8 ps) | t14 (flow report; sign-off clocks check passes) | the sign-off's clocks check passes, 16 items (B0 on t14) |
+| sau_top clock-pin slew at TT | 60 ps | passes (t12: 43.6 ps; t11: 60.5 ps on 4 pins) | t14 sign-off | the sign-off's clocks check passes (B0 on t14) |
+| sau_top transition | 150 ps (B0: 110 ps) | 0 pins over (t8: 2 over, worst 178.3 ps) | t14 sign-off | none over 110 ps: the sign-off's electrical check passes, 13 items (B0 on t14) |
+| sau_top static drop (top share) | 2.5% | VDD 1.529%, VSS 1.514% (t11: VSS 2.634%) | t14 sign-off | VDD 1.500%, VSS 1.514% (B0 on t14, sign-off's ir check) |
+| Static drop of both levels added | at most 3% | VDD 1.927%, VSS 1.933% | `make ir-sum`, h12 and t14 | VDD 1.903%, VSS 1.933% (`make ir-sum-b0`, B0 on h12 and t14) |
+| Flat timing across the levels | slack 0 | pass at every corner and mode: setup +1.4 ps (func, SS), hold +6.6 ps (FF) (h7 and t8: hold -58.6 ps) | `make flat-timing`, h12 and t14 | pass at every corner and mode with 10 ps hold uncertainty: setup +8.6 ps (func, SS), hold +3.3 ps (FF) (`make flat-timing-b0`) |
 | Nets without a transition | none with more than one load | partition: pass (97 nets, each a tie or one load); top: pass (48 nets; the 24 tied partition outputs carry 1.83 to 3.32 fF, within the 4 fF output load that the partition's own run checks its drivers with) | `make untimed-nets` on h12, t14 | |
-| Scan shift through every chain | pass | pass: the partition's 4 chains (h12) and the top's 36 (t14 with h12) | `make scan-shift` on h12, `scan-shift-top` on t14 | not built |
-| Four-state reset simulation | no unknown control output | pass (2,495 checks, 0 unknown) | `make reset-xcheck` at commit 17c8bbb | RTL unchanged |
+| Scan shift through every chain | pass | pass: the partition's 4 chains (h12) and the top's 36 (t14 with h12) | `make scan-shift` on h12, `scan-shift-top` on t14 | pass: the partition's 4 chains and the top's 36 (`make scan-shift-b0`, `scan-shift-top-b0`) |
+| Four-state reset simulation | no unknown control output | pass (2,495 checks, 0 unknown) | `make reset-xcheck` at commit 17c8bbb | pass on the B0 netlists (2,495 checks, 0 unknown; `make reset-xcheck-b0`) |
 | Top channels | at most 10 um | 8.072 um | t14 (`make measure`) | same outline |
-| SLVT share | at most 28% | 0% | h12 (`make measure`) | not built |
-| Hold-buffer share of partition cell area | under 8% (B0) | 4.97% | h12 (`make measure`) | 5.20% after the ECO on h7, before its route |
-| Instances added or moved by B0 | at most 2% per level | | | 0.23% on h12 (78 added, 30 moved) by the ECO; the last-violation stage adds 5 and resizes 21; top: 0.74% in a trial of the ECO on t14 with A0's partition views |
+| SLVT share | at most 28% | 0% | h12 (`make measure`) | 0% at both levels (`make measure-b0`) |
+| Hold-buffer share of partition cell area | under 8% (B0) | 4.97% | h12 (`make measure`) | 4.96% (B0 on h12, `make measure-b0`) |
+| Instances added or moved by B0 | at most 2% per level | | | partition 0.46% (91 added, 129 moved, 130 resized of 47,894); top 0.80% (175 added, 56 moved, 157 resized of 28,965); clock trees, macros and pins unchanged (`make b0-checks`) |
 | Starting utilization of the partition | 56% | 56.15% | h8 (`make check-head`) | |
 | Bench, coverage, mutants at both levels | pass | pass (mutants 29/30 and 19/20 at sau_head, 30/30 and 19/20 at sau_top; the three survivors are unreachable from the top, `runs/verification-checks.rst`) | h12 and t14 sign-off | RTL unchanged |
-| Full `signoff run` at both levels | SIGNOFF PASS | sau_head: SIGNOFF PASS, 28 checks (h12); sau_top: SIGNOFF PASS, 29 checks (t14 on h12's views) | h12, t14 | sau_head: SIGNOFF FAIL, 28 of 29 checks pass, electrical fails on 15 pins (B0 on h12); sau_top: not built |
+| Full `signoff run` at both levels | SIGNOFF PASS | sau_head: SIGNOFF PASS, 28 checks (h12); sau_top: SIGNOFF PASS, 29 checks (t14 on h12's views) | h12, t14 | sau_head: SIGNOFF PASS, 29 checks (B0 on h12); sau_top: 27 checks passed, drc, levels and goals not reported when this was written (B0 on t14) |
 
-Closed: specification, reference model, RTL of both levels (frozen), the self-checking bench (seven runs),
-constraints by level and mode, both levels' flows to a routed GDS with a threshold swap and repair stages on the
-routed layout, the fixed outlines, the planned size, the hand-off views of both levels, `make signoff` from a clean
-checkout, the flat-timing and IR-sum scripts, the scan shift simulations, the four-state reset simulation, the SLVT,
+Closed: specification, reference model, RTL of both levels (frozen), the self-checking bench (seven runs), constraints
+by level and mode, both levels' flows to a routed GDS with a threshold swap and repair stages on the routed layout,
+the fixed outlines, the planned size, the hand-off views of both revisions at both levels, the `make signoff` target,
+the flat-timing and IR-sum scripts, the scan shift simulations, the four-state reset simulation, the SLVT,
 hold-buffer, channel and untimed-net checks, and CI. Revision A0 signs off at both levels (SIGNOFF PASS, h12 and t14),
 and on that pair flat timing, the IR sum, the scan shift simulations, the untimed-net check and the measurements pass.
+Revision B0 (the ECO, route, last-violation and threshold-swap stages on A0's routed databases) signs off in the
+partition (B0 on h12); at the top (B0 on t14) 27 checks passed and the deck, `levels` and `goals` had not reported
+when this was written, and on that pair every B0 project check passes: instances added or moved, fixed macros, clock
+trees and pins, hold-buffer and SLVT shares, flat timing, the IR sum, the scan shift simulations and the netlist reset
+simulation.
 
-Open: revision B0, with its figures in `signoff/pending`: on h12, 15 pins over 110 ps after B0's route, cleared on
-B0's extraction by the last-violation stage, whose route ended with 2 markers and now runs to 20 iterations, not yet
-run; the B0 top built on B0's partition, its sign-off and B0's project checks on it; and one whole `make signoff` from
-a clean checkout, which builds both revisions at both levels and has not run to its end on these scripts (its stages
-take about 6 h for the partition, 2 h 15 min for the top and about 4 h for B0's partition, with B0's top and the
-sign-off runs after them, more than one working session; the start made here reached the partition's hold stage).
+Open: one whole `make signoff` from a clean checkout, which builds both revisions at both levels and has not run to
+its end on these scripts. Its stages take about 6 h for the partition, 2 h 15 min for the top and about 4 h for B0's
+partition, with B0's top and the sign-off runs after them, more than one working session; the run started here was
+stopped twice in the partition's routed hold stage (once for memory, once by the machine's out-of-memory killer beside
+B0's sign-off runs) and was started again there. Until it ends, neither revision is a release: the passes above come
+from stage-by-stage builds of the same scripts.
 
 ## Tools
 
