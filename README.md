@@ -14,29 +14,31 @@ integration notes. The run records are in `runs/`.
 
 ## Status
 
-Not signed off as a whole: one whole `make signoff` from a clean checkout has not run to its end on these scripts
-(the last full run was h7 and t8, `runs/make-signoff.rst`; one started on these scripts is at the partition's routed
-hold stage). Every pass below comes from stage-by-stage builds with the committed scripts.
+Not signed off as a whole: one whole `make signoff` from a clean checkout has not run to its end on these scripts (the
+last full run was h7 and t8, run record *make signoff from a clean checkout*; one started on these scripts is at the
+partition's routed hold stage). Every pass below comes from stage-by-stage builds with the committed scripts.
 
 Revision A0 passes `signoff run` at both levels: the partition (run h12) and the top (run t14, built from synthesis on
 h12's views) each end with SIGNOFF PASS, and on that pair flat timing, the IR sum, the scan shift simulations of the
 partition and of all 36 top chains, the four-state reset simulation, the untimed-net check and the measurements pass.
 h12 is h11 with the macro grid's supply vias at the pin edge of three macros moved clear of the router's wire ends,
-which removed the M4.S.2 markers that the top's deck had found (`runs/closure-macro-edge-vias-and-b0-fix.rst`).
+which removed the M4.S.2 markers that the top's deck had found (run record *Supply vias at the macro edges, the top on
+final views, B0's last violations*).
 
 Revision B0 passes `signoff run` in the partition, and at the top every check that has reported passes; both are built
-from h12 and t14 with the scripts of commit 09d795b (`runs/b0-shift-legalization.rst`). The partition (B0 on h12,
-sixth run of its last-violation stage): SIGNOFF PASS, 29 checks, 0.46% of instances added or moved and A0's clock tree
-unchanged, setup +18.7 ps, hold +3.3 ps with B0's 10 ps uncertainty, worst transition 102.8 ps. The last-violation
-stage now places its cells by shifting their row neighbours (farthest move 4.14 um, where the placer's legalizer had
-taken two resized cells 18 um and left four pins at up to 161 ps), and a threshold swap on the routed database cleared
-the last four pins over 110 ps without a wire change. The top on the B0 partition's views (B0 on t14: 0.80% added or
-moved, clock tree unchanged, setup +24.2 ps and hold +1.7 ps on its own extraction): `signoff run` had passed 27
-checks and was still running the deck (`drc`, which took 49 min at the top in an earlier run) when this was written,
-with `levels` and `goals` to follow, so the B0 top is not yet signed off. On that pair B0's project checks pass: flat
-timing at every corner and mode with the 10 ps hold uncertainty (setup +8.6 ps, hold +3.3 ps), the IR sum (VDD 1.903%,
-VSS 1.933%), the scan shift of the partition's 4 chains and the top's 36, the four-state reset simulation on the
-netlists (2,495 checks, 0 unknown), SLVT 0% at both levels and hold buffers 4.96% of the partition's cell area.
+from h12 and t14 with the scripts of commit 09d795b (run record *B0: legalization by shifting, and B0's sign-off
+runs*). The partition (B0 on h12, sixth run of its last-violation stage): SIGNOFF PASS, 29 checks, 0.46% of instances
+added or moved and A0's clock tree unchanged, setup +18.7 ps, hold +3.3 ps with B0's 10 ps uncertainty, worst
+transition 102.8 ps. The last-violation stage now places its cells by shifting their row neighbours (farthest move
+4.14 um, where the placer's legalizer had taken two resized cells 18 um and left four pins at up to 161 ps), and a
+threshold swap on the routed database cleared the last four pins over 110 ps without a wire change. The top on the B0
+partition's views (B0 on t14: 0.80% added or moved, clock tree unchanged, setup +24.2 ps and hold +1.7 ps on its own
+extraction): `signoff run` had passed 27 checks and was still running the deck (`drc`, which took 49 min at the top in
+an earlier run) when this was written, with `levels` and `goals` to follow, so the B0 top is not yet signed off. On
+that pair B0's project checks pass: flat timing at every corner and mode with the 10 ps hold uncertainty (setup +8.6
+ps, hold +3.3 ps), the IR sum (VDD 1.903%, VSS 1.933%), the scan shift of the partition's 4 chains and the top's 36,
+the four-state reset simulation on the netlists (2,495 checks, 0 unknown), SLVT 0% at both levels and hold buffers
+4.96% of the partition's cell area.
 
 A0's partition figures come from run h12 (scripts of commit 17c8bbb), the top's from t14 (the same scripts, on h12's
 views); B0's from the runs above. The table gives, for each target, the newest measured figure and its run.
@@ -76,7 +78,7 @@ views); B0's from the runs above. The table gives, for each target, the newest m
 | Hold-buffer share of partition cell area | under 8% (B0) | 4.97% | h12 (`make measure`) | 4.96% (B0 on h12, `make measure-b0`) |
 | Instances added or moved by B0 | at most 2% per level | | | partition 0.46% (91 added, 129 moved, 130 resized of 47,894); top 0.80% (175 added, 56 moved, 157 resized of 28,965); clock trees, macros and pins unchanged (`make b0-checks`) |
 | Starting utilization of the partition | 56% | 56.15% | h8 (`make check-head`) | |
-| Bench, coverage, mutants at both levels | pass | pass (mutants 29/30 and 19/20 at sau_head, 30/30 and 19/20 at sau_top; the three survivors are unreachable from the top, `runs/verification-checks.rst`) | h12 and t14 sign-off | RTL unchanged |
+| Bench, coverage, mutants at both levels | pass | pass (mutants 29/30 and 19/20 at sau_head, 30/30 and 19/20 at sau_top; the three survivors are unreachable from the top, run record *Bench, mutants and the project's own checks*) | h12 and t14 sign-off | RTL unchanged |
 | Full `signoff run` at both levels | SIGNOFF PASS | sau_head: SIGNOFF PASS, 28 checks (h12); sau_top: SIGNOFF PASS, 29 checks (t14 on h12's views) | h12, t14 | sau_head: SIGNOFF PASS, 29 checks (B0 on h12); sau_top: 27 checks passed, drc, levels and goals not reported when this was written (B0 on t14) |
 
 Closed: specification, reference model, RTL of both levels (frozen), the self-checking bench (seven runs), constraints
