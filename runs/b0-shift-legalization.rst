@@ -274,3 +274,15 @@ unchanged since). It was at that stage's fifth route iteration when the
 machine's out-of-memory killer stopped it, beside the B0 top's sign-off run
 and B0's flat timing; it was started once more at the same stage. It has no
 result in this record.
+
+The second top sign-off
+-----------------------
+
+``signoff run signoff/sau_top_b0.toml -j 6 --record`` on the rebuilt GDS and
+A0's abstract as the partition's view passed 29 checks (``macros``,
+``levels`` and ``goals`` among them) and ended ``drc`` in ERROR after
+4,052 s: ``deck.drc stopped early: no output`` on one window. The machine's
+disk had filled (132 GB used, 124 MB free) with this run, the whole ``make
+signoff`` (stopped by it as well) and a CI clone beside earlier work folders;
+those folders were removed. The run wrote no report and no figures. The B0
+top has no sign-off verdict until the deck runs again.

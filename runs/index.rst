@@ -487,7 +487,7 @@ routing.
      - B0: legalization by shifting, and B0's sign-off runs
    * - B0 on t14, on the B0 partition
      - sau_top, revision B0
-     - ECO in both modes on the sixth run's partition views, B0's route (0 markers after 5 iterations), last-violation stage (0 markers after 5 iterations), threshold swap (none needed), final, views, ``signoff run`` (27 checks passed; drc, levels and goals had not reported when this row was written)
+     - ECO in both modes on the sixth run's partition views, B0's route (0 markers after 5 iterations), last-violation stage (0 markers after 5 iterations), threshold swap (none needed), final, views, ``signoff run`` (29 checks passed; drc ended in ERROR when the disk filled)
      - +24.2
      - 0
      - +1.7

@@ -25,20 +25,20 @@ h12 is h11 with the macro grid's supply vias at the pin edge of three macros mov
 which removed the M4.S.2 markers that the top's deck had found (run record *Supply vias at the macro edges, the top on
 final views, B0's last violations*).
 
-Revision B0 passes `signoff run` in the partition, and at the top every check that has reported passes; both are built
-from h12 and t14 with the scripts of commit 09d795b (run record *B0: legalization by shifting, and B0's sign-off
-runs*). The partition (B0 on h12, sixth run of its last-violation stage): SIGNOFF PASS, 29 checks, 0.46% of instances
-added or moved and A0's clock tree unchanged, setup +18.7 ps, hold +3.3 ps with B0's 10 ps uncertainty, worst
-transition 102.8 ps. The last-violation stage now places its cells by shifting their row neighbours (farthest move
-4.14 um, where the placer's legalizer had taken two resized cells 18 um and left four pins at up to 161 ps), and a
-threshold swap on the routed database cleared the last four pins over 110 ps without a wire change. The top on the B0
-partition's views (B0 on t14: 0.80% added or moved, clock tree unchanged, setup +24.2 ps and hold +1.7 ps on its own
-extraction): `signoff run` had passed 27 checks and was still running the deck (`drc`, which took 49 min at the top in
-an earlier run) when this was written, with `levels` and `goals` to follow, so the B0 top is not yet signed off. On
-that pair B0's project checks pass: flat timing at every corner and mode with the 10 ps hold uncertainty (setup +8.6
-ps, hold +3.3 ps), the IR sum (VDD 1.903%, VSS 1.933%), the scan shift of the partition's 4 chains and the top's 36,
-the four-state reset simulation on the netlists (2,495 checks, 0 unknown), SLVT 0% at both levels and hold buffers
-4.96% of the partition's cell area.
+Revision B0 passes `signoff run` in the partition, and at the top every check but the deck, which could not finish;
+both are built from h12 and t14 with the scripts of commit 09d795b (run record *B0: legalization by shifting, and B0's
+sign-off runs*). The partition (B0 on h12, sixth run of its last-violation stage): SIGNOFF PASS, 29 checks, 0.46% of
+instances added or moved and A0's clock tree unchanged, setup +18.7 ps, hold +3.3 ps with B0's 10 ps uncertainty,
+worst transition 102.8 ps. The last-violation stage now places its cells by shifting their row neighbours (farthest
+move 4.14 um, where the placer's legalizer had taken two resized cells 18 um and left four pins at up to 161 ps), and
+a threshold swap on the routed database cleared the last four pins over 110 ps without a wire change. The top on the
+B0 partition's views (B0 on t14: 0.80% added or moved, clock tree unchanged, setup +24.2 ps and hold +1.7 ps on its
+own extraction): `signoff run` passed 29 checks, `levels` and `goals` included, and ended `drc` in ERROR (2 of 3 items
+passed): the deck stopped early on one window with no output when the machine's disk filled beside other runs, so the
+B0 top is not signed off until the deck runs again. On that pair B0's project checks pass: flat timing at every corner
+and mode with the 10 ps hold uncertainty (setup +8.6 ps, hold +3.3 ps), the IR sum (VDD 1.903%, VSS 1.933%), the scan
+shift of the partition's 4 chains and the top's 36, the four-state reset simulation on the netlists (2,495 checks, 0
+unknown), SLVT 0% at both levels and hold buffers 4.96% of the partition's cell area.
 
 A0's partition figures come from run h12 (scripts of commit 17c8bbb), the top's from t14 (the same scripts, on h12's
 views); B0's from the runs above. The table gives, for each target, the newest measured figure and its run.
@@ -56,7 +56,7 @@ views); B0's from the runs above. The table gives, for each target, the newest m
 | sau_head hold at FF, routed | 0 | +6.6 ps (h10: +12.0 ps) | h12 sign-off | +3.3 ps with B0's 10 ps uncertainty (B0 on h12, sixth run, sign-off) |
 | sau_head transition | 150 ps (B0: 110 ps) | 0 pins over, worst 143.8 ps; no clock pin over 100 ps (h10: 3 over 150 ps, worst 183.4 ps on a clock pin) | h12 sign-off | 0 pins over 110 ps, worst 102.8 ps at SS; no clock pin over 110 ps (B0 on h12, sixth run, sign-off) |
 | sau_head router and deck markers | 0 | 0 and 0 on the deck's sampled windows; LVS passes. The 74 supply vias per partition that stood 39 nm from wire ends at three macros' pin edge (M4.S.2, found by the top's deck) now stand 44 nm away | h12 sign-off, and the top's deck on t14 | 0 router markers; deck and LVS pass (B0 on h12, sixth run, sign-off) |
-| sau_top router and deck markers | 0 | 0 router; the deck passes on its 432 of 2,158 windows (t12: 102 M4.S.2 markers from the partition's layout; t8: 8 M8 markers) | t14 sign-off | 0 router markers, routing check passes; the deck had not reported when this was written (B0 on t14) |
+| sau_top router and deck markers | 0 | 0 router; the deck passes on its 432 of 2,158 windows (t12: 102 M4.S.2 markers from the partition's layout; t8: 8 M8 markers) | t14 sign-off | 0 router markers, routing check passes; the deck stopped early on one window when the disk filled (ERROR), so it has no verdict (B0 on t14) |
 | sau_head static drop (partition share) | 0.5% | VDD 0.399%, VSS 0.419% | h12 sign-off | VDD 0.403%, VSS 0.419% (B0 on h12, sixth run, sign-off) |
 | sau_head port registers from the mean of all registers | 55.6 ps | 33.5 ps at SS, 37.0 ps at TT, 38.5 ps at FF, 0 of 565 over (h10: 40.0 ps at SS) | h12 sign-off | passes (B0 on h12, sixth run, sign-off) |
 | sau_head clock-pin slew at TT | 60 ps | 42.5 ps (h9b: 74.4 ps on 110 pins) | h12 sign-off | passes (B0 on h12, sixth run, sign-off) |
@@ -79,7 +79,7 @@ views); B0's from the runs above. The table gives, for each target, the newest m
 | Instances added or moved by B0 | at most 2% per level | | | partition 0.46% (91 added, 129 moved, 130 resized of 47,894); top 0.80% (175 added, 56 moved, 157 resized of 28,965); clock trees, macros and pins unchanged (`make b0-checks`) |
 | Starting utilization of the partition | 56% | 56.15% | h8 (`make check-head`) | |
 | Bench, coverage, mutants at both levels | pass | pass (mutants 29/30 and 19/20 at sau_head, 30/30 and 19/20 at sau_top; the three survivors are unreachable from the top, run record *Bench, mutants and the project's own checks*) | h12 and t14 sign-off | RTL unchanged |
-| Full `signoff run` at both levels | SIGNOFF PASS | sau_head: SIGNOFF PASS, 28 checks (h12); sau_top: SIGNOFF PASS, 29 checks (t14 on h12's views) | h12, t14 | sau_head: SIGNOFF PASS, 29 checks (B0 on h12); sau_top: 27 checks passed, drc, levels and goals not reported when this was written (B0 on t14) |
+| Full `signoff run` at both levels | SIGNOFF PASS | sau_head: SIGNOFF PASS, 28 checks (h12); sau_top: SIGNOFF PASS, 29 checks (t14 on h12's views) | h12, t14 | sau_head: SIGNOFF PASS, 29 checks (B0 on h12); sau_top: 29 checks passed, drc ERROR (the deck stopped early when the disk filled), so no verdict (B0 on t14) |
 
 Closed: specification, reference model, RTL of both levels (frozen), the self-checking bench (seven runs), constraints
 by level and mode, both levels' flows to a routed GDS with a threshold swap and repair stages on the routed layout,
@@ -88,10 +88,9 @@ the flat-timing and IR-sum scripts, the scan shift simulations, the four-state r
 hold-buffer, channel and untimed-net checks, and CI. Revision A0 signs off at both levels (SIGNOFF PASS, h12 and t14),
 and on that pair flat timing, the IR sum, the scan shift simulations, the untimed-net check and the measurements pass.
 Revision B0 (the ECO, route, last-violation and threshold-swap stages on A0's routed databases) signs off in the
-partition (B0 on h12); at the top (B0 on t14) 27 checks passed and the deck, `levels` and `goals` had not reported
-when this was written, and on that pair every B0 project check passes: instances added or moved, fixed macros, clock
-trees and pins, hold-buffer and SLVT shares, flat timing, the IR sum, the scan shift simulations and the netlist reset
-simulation.
+partition (B0 on h12); at the top (B0 on t14) 29 checks passed and the deck stopped early when the disk filled
+(ERROR), and on that pair every B0 project check passes: instances added or moved, fixed macros, clock trees and pins,
+hold-buffer and SLVT shares, flat timing, the IR sum, the scan shift simulations and the netlist reset simulation.
 
 Open: one whole `make signoff` from a clean checkout, which builds both revisions at both levels and has not run to
 its end on these scripts. Its stages take about 6 h for the partition, 2 h 15 min for the top and about 4 h for B0's
