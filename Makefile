@@ -221,24 +221,41 @@ include flow/b0/b0.mk
 include flow/b0/b0_project.mk
 
 # Sign-off
-# The partition's run comes first, because the top's levels check reads it.
-# A run whose failures all stand in signoff/pending ends OPEN with exit 0.
-.PHONY: signoff
-# Both levels' runs and the project's own scripts all run, then revision B0 is
-# built from A0's routed databases and signed off the same way; the target
-# fails at the end if any of them failed. Each run writes its figures to
-# runs/signoff.csv.
-# The top is made in a make of its own, since its abstract rule reads which
-# partition views exist when the makefile is read.
+# A0's partition is built first: A0's top and B0's partition both start from
+# it, and they build side by side (A0's top at 4 threads and about 13 GB, B0's
+# partition at 4 threads and 10 for its last-violation route, about 20 GB).
+# B0's top then builds beside A0's two sign-off runs, the partition's first,
+# since the top's levels check reads it. A0's project checks, B0's two runs and
+# B0's checks follow one at a time: flat timing and each run need much of the
+# memory. Each branch is a make of its own at -j1, so that no stage runs beside
+# another of the same level, and the top is made after the partition's views
+# exist, since its abstract rule reads which views exist when the makefile is
+# read. Every run and check runs; one that fails adds a line to
+# build/signoff.failed, and the target fails at the end if that file is not
+# empty. Each sign-off run writes its figures to runs/signoff.csv.
+SIGNOFF_FAILED = build/signoff.failed
+.PHONY: signoff signoff-a0-top signoff-b0-head signoff-b0-top signoff-a0-runs
 signoff:
-	$(MAKE) final-head views-head
-	$(MAKE) final-top views-top
-	status=0; \
-	signoff run signoff/sau_head.toml -j 8 --record || status=1; \
-	signoff run signoff/sau_top.toml -j 8 --record || status=1; \
-	$(MAKE) -k measure flat-timing ir-sum scan-shift scan-shift-top reset-xcheck untimed-nets || status=1; \
-	$(MAKE) b0-signoff || status=1; \
-	exit $$status
+	mkdir -p build && : > $(SIGNOFF_FAILED)
+	$(MAKE) -j1 final-head views-head
+	$(MAKE) -j2 signoff-a0-top signoff-b0-head
+	$(MAKE) -j2 signoff-b0-top signoff-a0-runs
+	$(MAKE) -j1 -k measure flat-timing ir-sum scan-shift scan-shift-top reset-xcheck untimed-nets \
+	  || echo "A0 project checks" >> $(SIGNOFF_FAILED)
+	signoff run signoff/sau_head_b0.toml -j 8 --record || echo "signoff run sau_head_b0" >> $(SIGNOFF_FAILED)
+	signoff run signoff/sau_top_b0.toml -j 8 --record || echo "signoff run sau_top_b0" >> $(SIGNOFF_FAILED)
+	$(MAKE) -j1 -k b0-checks b0-test-checks b0-project-checks || echo "B0 checks" >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
+	@echo "make signoff: every sign-off run and project check passed"
+signoff-a0-top:
+	$(MAKE) -j1 final-top views-top
+signoff-b0-head:
+	$(MAKE) -j1 b0-head
+signoff-b0-top:
+	$(MAKE) -j1 b0-top
+signoff-a0-runs:
+	signoff run signoff/sau_head.toml -j 8 --record || echo "signoff run sau_head" >> $(SIGNOFF_FAILED)
+	signoff run signoff/sau_top.toml -j 8 --record || echo "signoff run sau_top" >> $(SIGNOFF_FAILED)
 
 # Landing checks, run by .ci/run
 .PHONY: ci
