@@ -263,7 +263,7 @@ Before and after
    after the last-violation stage 4 pins over 110 ps (worst 115.7)   setup +24.2 ps, hold +1.7 ps, none over 110 ps
    after the swap                 none over 110 ps (worst 102.8)     no swap needed
    added or moved                 0.46%                              0.80%
-   sign-off                       SIGNOFF PASS, 29 checks            see above
+   sign-off                       SIGNOFF PASS, 29 checks            SIGNOFF PASS, 30 checks
 
 A whole make signoff
 ====================
@@ -284,5 +284,32 @@ A0's abstract as the partition's view passed 29 checks (``macros``,
 4,052 s: ``deck.drc stopped early: no output`` on one window. The machine's
 disk had filled (132 GB used, 124 MB free) with this run, the whole ``make
 signoff`` (stopped by it as well) and a CI clone beside earlier work folders;
-those folders were removed. The run wrote no report and no figures. The B0
-top has no sign-off verdict until the deck runs again.
+those folders were removed. The run wrote no report and no figures.
+
+The third top sign-off
+----------------------
+
+The same command ran again on the same files, unchanged in the build folder,
+with 88 GB of disk free. It ended SIGNOFF PASS with 30 checks (not
+applicable: antenna, rebuilt, faults, record) and wrote its figures to
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  macros       7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 3357 s
+           note: the deck ran on 432 of the die's 2158 windows; --seed draws others
+   PASS  levels       1 of 1 items passed
+   PASS  goals        2 of 2 items passed
+   SIGNOFF PASS sau_top_b0: 30 passed; not applicable: antenna, rebuilt, faults, record
+   figures: setup_slack_ns=0.021251 hold_slack_ns=0.003672 power_mw=377.76
+            synth_cells=28957 die_area_um2=2.1414e+05 wire_length_um=2.9835e+05
+
+Revision B0 therefore passes ``signoff run`` at both levels: the partition
+with 29 checks, the top with 30 (the top's ``levels`` check, which does not
+apply to the partition, is the difference).

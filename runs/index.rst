@@ -487,12 +487,12 @@ routing.
      - B0: legalization by shifting, and B0's sign-off runs
    * - B0 on t14, on the B0 partition
      - sau_top, revision B0
-     - ECO in both modes on the sixth run's partition views, B0's route (0 markers after 5 iterations), last-violation stage (0 markers after 5 iterations), threshold swap (none needed), final, views, ``signoff run`` (29 checks passed; drc ended in ERROR when the disk filled)
+     - ECO in both modes on the sixth run's partition views, B0's route (0 markers after 5 iterations), last-violation stage (0 markers after 5 iterations), threshold swap (none needed), final, views, ``signoff run`` (first: 29 checks passed, drc ended in ERROR when the disk filled; second: SIGNOFF PASS, 30 checks, setup +21.3 ps, hold +3.7 ps)
      - +24.2
      - 0
      - +1.7
      - not reported
-     - 0 router markers
+     - 0 router markers, deck passes
      -
      - 0.80% added or moved (175 added, 56 moved, 157 resized), clock tree unchanged; flat timing with the B0 partition: setup +8.6 ps, hold +3.3 ps; IR sum VDD 1.903%, VSS 1.933%
      - B0: legalization by shifting, and B0's sign-off runs

@@ -39,3 +39,17 @@ sau_top,setup_slack_ns,0.016956
 sau_top,synth_cells,20716
 sau_top,timed_endpoints,36957
 sau_top,wire_length_um,297467
+sau_top_b0,bench_tile_cycles,130
+sau_top_b0,cell_area_um2,4621.99
+sau_top_b0,core_area_um2,212965
+sau_top_b0,die_area_um2,214138
+sau_top_b0,excepted_endpoints,114
+sau_top_b0,exceptions,17
+sau_top_b0,hold_slack_ns,0.003672
+sau_top_b0,max_delays_ns,1.111
+sau_top_b0,period_ns,1.111
+sau_top_b0,power_mw,377.757
+sau_top_b0,setup_slack_ns,0.021251
+sau_top_b0,synth_cells,28957
+sau_top_b0,timed_endpoints,36957
+sau_top_b0,wire_length_um,298348

@@ -25,20 +25,19 @@ h12 is h11 with the macro grid's supply vias at the pin edge of three macros mov
 which removed the M4.S.2 markers that the top's deck had found (run record *Supply vias at the macro edges, the top on
 final views, B0's last violations*).
 
-Revision B0 passes `signoff run` in the partition, and at the top every check but the deck, which could not finish;
-both are built from h12 and t14 with the scripts of commit 09d795b (run record *B0: legalization by shifting, and B0's
-sign-off runs*). The partition (B0 on h12, sixth run of its last-violation stage): SIGNOFF PASS, 29 checks, 0.46% of
-instances added or moved and A0's clock tree unchanged, setup +18.7 ps, hold +3.3 ps with B0's 10 ps uncertainty,
-worst transition 102.8 ps. The last-violation stage now places its cells by shifting their row neighbours (farthest
-move 4.14 um, where the placer's legalizer had taken two resized cells 18 um and left four pins at up to 161 ps), and
-a threshold swap on the routed database cleared the last four pins over 110 ps without a wire change. The top on the
-B0 partition's views (B0 on t14: 0.80% added or moved, clock tree unchanged, setup +24.2 ps and hold +1.7 ps on its
-own extraction): `signoff run` passed 29 checks, `levels` and `goals` included, and ended `drc` in ERROR (2 of 3 items
-passed): the deck stopped early on one window with no output when the machine's disk filled beside other runs, so the
-B0 top is not signed off until the deck runs again. On that pair B0's project checks pass: flat timing at every corner
-and mode with the 10 ps hold uncertainty (setup +8.6 ps, hold +3.3 ps), the IR sum (VDD 1.903%, VSS 1.933%), the scan
-shift of the partition's 4 chains and the top's 36, the four-state reset simulation on the netlists (2,495 checks, 0
-unknown), SLVT 0% at both levels and hold buffers 4.96% of the partition's cell area.
+Revision B0 passes `signoff run` at both levels; both are built from h12 and t14 with the scripts of commit 09d795b
+(run record *B0: legalization by shifting, and B0's sign-off runs*). The partition (B0 on h12, sixth run of its
+last-violation stage): SIGNOFF PASS, 29 checks, 0.46% of instances added or moved and A0's clock tree unchanged, setup
++18.7 ps, hold +3.3 ps with B0's 10 ps uncertainty, worst transition 102.8 ps. The last-violation stage places its
+cells by shifting their row neighbours (farthest move 4.14 um, where the placer's legalizer had taken two resized
+cells 18 um and left four pins at up to 161 ps), and a threshold swap on the routed database cleared the last four
+pins over 110 ps without a wire change. The top on the B0 partition's views (B0 on t14: 0.80% added or moved, clock
+tree unchanged): SIGNOFF PASS, 30 checks, with setup +21.3 ps and hold +3.7 ps in the sign-off's own timing (the run
+before it had passed 29 checks and stopped in the deck when the machine's disk filled). On that pair B0's project
+checks pass: flat timing at every corner and mode with the 10 ps hold uncertainty (setup +8.6 ps, hold +3.3 ps), the
+IR sum (VDD 1.903%, VSS 1.933%), the scan shift of the partition's 4 chains and the top's 36, the four-state reset
+simulation on the netlists (2,495 checks, 0 unknown), SLVT 0% at both levels and hold buffers 4.96% of the partition's
+cell area.
 
 A0's partition figures come from run h12 (scripts of commit 17c8bbb), the top's from t14 (the same scripts, on h12's
 views); B0's from the runs above. The table gives, for each target, the newest measured figure and its run.
@@ -56,13 +55,13 @@ views); B0's from the runs above. The table gives, for each target, the newest m
 | sau_head hold at FF, routed | 0 | +6.6 ps (h10: +12.0 ps) | h12 sign-off | +3.3 ps with B0's 10 ps uncertainty (B0 on h12, sixth run, sign-off) |
 | sau_head transition | 150 ps (B0: 110 ps) | 0 pins over, worst 143.8 ps; no clock pin over 100 ps (h10: 3 over 150 ps, worst 183.4 ps on a clock pin) | h12 sign-off | 0 pins over 110 ps, worst 102.8 ps at SS; no clock pin over 110 ps (B0 on h12, sixth run, sign-off) |
 | sau_head router and deck markers | 0 | 0 and 0 on the deck's sampled windows; LVS passes. The 74 supply vias per partition that stood 39 nm from wire ends at three macros' pin edge (M4.S.2, found by the top's deck) now stand 44 nm away | h12 sign-off, and the top's deck on t14 | 0 router markers; deck and LVS pass (B0 on h12, sixth run, sign-off) |
-| sau_top router and deck markers | 0 | 0 router; the deck passes on its 432 of 2,158 windows (t12: 102 M4.S.2 markers from the partition's layout; t8: 8 M8 markers) | t14 sign-off | 0 router markers, routing check passes; the deck stopped early on one window when the disk filled (ERROR), so it has no verdict (B0 on t14) |
+| sau_top router and deck markers | 0 | 0 router; the deck passes on its 432 of 2,158 windows (t12: 102 M4.S.2 markers from the partition's layout; t8: 8 M8 markers) | t14 sign-off | 0 router markers; routing, deck (432 of 2,158 windows) and LVS pass (B0 on t14, sign-off) |
 | sau_head static drop (partition share) | 0.5% | VDD 0.399%, VSS 0.419% | h12 sign-off | VDD 0.403%, VSS 0.419% (B0 on h12, sixth run, sign-off) |
 | sau_head port registers from the mean of all registers | 55.6 ps | 33.5 ps at SS, 37.0 ps at TT, 38.5 ps at FF, 0 of 565 over (h10: 40.0 ps at SS) | h12 sign-off | passes (B0 on h12, sixth run, sign-off) |
 | sau_head clock-pin slew at TT | 60 ps | 42.5 ps (h9b: 74.4 ps on 110 pins) | h12 sign-off | passes (B0 on h12, sixth run, sign-off) |
-| sau_top setup at SS, routed | WNS 0 | +17.0 ps (t13: +13.5 ps; t12: -9.2 ps on 12 fill inputs) | t14 sign-off | +24.2 ps on its own extraction after the last-violation stage; the sign-off's slack check passes, 39 items (B0 on t14) |
-| sau_top power | none set | 377.62 mW (TT, workload; each partition 46.05 mW) | t14 sign-off | |
-| sau_top hold | 0 | +3.2 ps at FF (t13: +3.9 ps; t8: -54.3 ps in shift) | t14 sign-off | +1.7 ps with B0's 10 ps uncertainty on its own extraction; the sign-off's slack check passes (B0 on t14) |
+| sau_top setup at SS, routed | WNS 0 | +17.0 ps (t13: +13.5 ps; t12: -9.2 ps on 12 fill inputs) | t14 sign-off | +21.3 ps (B0 on t14, sign-off; +24.2 ps on the flow's own extraction) |
+| sau_top power | none set | 377.62 mW (TT, workload; each partition 46.05 mW) | t14 sign-off | 377.76 mW (B0 on t14, sign-off) |
+| sau_top hold | 0 | +3.2 ps at FF (t13: +3.9 ps; t8: -54.3 ps in shift) | t14 sign-off | +3.7 ps with B0's 10 ps uncertainty (B0 on t14, sign-off; +1.7 ps on the flow's own extraction) |
 | sau_top top routing layer | M7 | no wire on M8 (t8: 154 clock nets on M8) | t14 | no wire on M8 (B0 on t14) |
 | sau_top port registers from the mean of all registers | 55.6 ps | -17.4 to +21.9 ps at SS, 0 of 3,208 over (t11: 90.8 ps) | t14 (flow report; sign-off clocks check passes) | the sign-off's clocks check passes, 16 items (B0 on t14) |
 | sau_top clock-pin slew at TT | 60 ps | passes (t12: 43.6 ps; t11: 60.5 ps on 4 pins) | t14 sign-off | the sign-off's clocks check passes (B0 on t14) |
@@ -79,7 +78,7 @@ views); B0's from the runs above. The table gives, for each target, the newest m
 | Instances added or moved by B0 | at most 2% per level | | | partition 0.46% (91 added, 129 moved, 130 resized of 47,894); top 0.80% (175 added, 56 moved, 157 resized of 28,965); clock trees, macros and pins unchanged (`make b0-checks`) |
 | Starting utilization of the partition | 56% | 56.15% | h8 (`make check-head`) | |
 | Bench, coverage, mutants at both levels | pass | pass (mutants 29/30 and 19/20 at sau_head, 30/30 and 19/20 at sau_top; the three survivors are unreachable from the top, run record *Bench, mutants and the project's own checks*) | h12 and t14 sign-off | RTL unchanged |
-| Full `signoff run` at both levels | SIGNOFF PASS | sau_head: SIGNOFF PASS, 28 checks (h12); sau_top: SIGNOFF PASS, 29 checks (t14 on h12's views) | h12, t14 | sau_head: SIGNOFF PASS, 29 checks (B0 on h12); sau_top: 29 checks passed, drc ERROR (the deck stopped early when the disk filled), so no verdict (B0 on t14) |
+| Full `signoff run` at both levels | SIGNOFF PASS | sau_head: SIGNOFF PASS, 28 checks (h12); sau_top: SIGNOFF PASS, 29 checks (t14 on h12's views) | h12, t14 | sau_head: SIGNOFF PASS, 29 checks (B0 on h12); sau_top: SIGNOFF PASS, 30 checks (B0 on t14 on the B0 partition's views) |
 
 Closed: specification, reference model, RTL of both levels (frozen), the self-checking bench (seven runs), constraints
 by level and mode, both levels' flows to a routed GDS with a threshold swap and repair stages on the routed layout,
@@ -87,9 +86,8 @@ the fixed outlines, the planned size, the hand-off views of both revisions at bo
 the flat-timing and IR-sum scripts, the scan shift simulations, the four-state reset simulation, the SLVT,
 hold-buffer, channel and untimed-net checks, and CI. Revision A0 signs off at both levels (SIGNOFF PASS, h12 and t14),
 and on that pair flat timing, the IR sum, the scan shift simulations, the untimed-net check and the measurements pass.
-Revision B0 (the ECO, route, last-violation and threshold-swap stages on A0's routed databases) signs off in the
-partition (B0 on h12); at the top (B0 on t14) 29 checks passed and the deck stopped early when the disk filled
-(ERROR), and on that pair every B0 project check passes: instances added or moved, fixed macros, clock trees and pins,
+Revision B0 (the ECO, route, last-violation and threshold-swap stages on A0's routed databases) signs off at both
+levels (SIGNOFF PASS, B0 on h12 and B0 on t14), and on that pair every B0 project check passes: instances added or moved, fixed macros, clock trees and pins,
 hold-buffer and SLVT shares, flat timing, the IR sum, the scan shift simulations and the netlist reset simulation.
 
 Open: one whole `make signoff` from a clean checkout, which builds both revisions at both levels and has not run to
