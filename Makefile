@@ -224,27 +224,23 @@ include flow/b0/b0_project.mk
 # A0's partition is built first: A0's top and B0's partition both start from
 # it, and they build side by side (A0's top at 4 threads and about 13 GB, B0's
 # partition at 4 threads and 10 for its last-violation route, about 20 GB).
-# B0's top then builds beside A0's two sign-off runs, the partition's first,
-# since the top's levels check reads it. A0's project checks, B0's two runs and
-# B0's checks follow one at a time: flat timing and each run need much of the
-# memory. Each branch is a make of its own at -j1, so that no stage runs beside
-# another of the same level, and the top is made after the partition's views
-# exist, since its abstract rule reads which views exist when the makefile is
-# read. Every run and check runs; one that fails adds a line to
-# build/signoff.failed, and the target fails at the end if that file is not
-# empty. Each sign-off run writes its figures to runs/signoff.csv.
+# B0's top then builds beside the sign-off runs of A0's partition, A0's top and
+# B0's partition, one after another in that order, since a top's levels check
+# reads its partition's run. Last, B0's top is signed off beside A0's project
+# checks and then B0's. Each branch is a make of its own at -j1, so that no
+# stage runs beside another of the same level, and the top is made after the
+# partition's views exist, since its abstract rule reads which views exist
+# when the makefile is read. Every run and check runs; one that fails adds a
+# line to build/signoff.failed, and the target fails at the end if that file
+# is not empty. Each sign-off run writes its figures to runs/signoff.csv.
 SIGNOFF_FAILED = build/signoff.failed
-.PHONY: signoff signoff-a0-top signoff-b0-head signoff-b0-top signoff-a0-runs
+.PHONY: signoff signoff-a0-top signoff-b0-head signoff-b0-top signoff-runs signoff-top-b0-run signoff-checks
 signoff:
 	mkdir -p build && : > $(SIGNOFF_FAILED)
 	$(MAKE) -j1 final-head views-head
 	$(MAKE) -j2 signoff-a0-top signoff-b0-head
-	$(MAKE) -j2 signoff-b0-top signoff-a0-runs
-	$(MAKE) -j1 -k measure flat-timing ir-sum scan-shift scan-shift-top reset-xcheck untimed-nets \
-	  || echo "A0 project checks" >> $(SIGNOFF_FAILED)
-	signoff run signoff/sau_head_b0.toml -j 8 --record || echo "signoff run sau_head_b0" >> $(SIGNOFF_FAILED)
-	signoff run signoff/sau_top_b0.toml -j 8 --record || echo "signoff run sau_top_b0" >> $(SIGNOFF_FAILED)
-	$(MAKE) -j1 -k b0-checks b0-test-checks b0-project-checks || echo "B0 checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) -j2 signoff-b0-top signoff-runs
+	$(MAKE) -j2 signoff-top-b0-run signoff-checks
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "make signoff: every sign-off run and project check passed"
 signoff-a0-top:
@@ -253,9 +249,16 @@ signoff-b0-head:
 	$(MAKE) -j1 b0-head
 signoff-b0-top:
 	$(MAKE) -j1 b0-top
-signoff-a0-runs:
+signoff-runs:
 	signoff run signoff/sau_head.toml -j 8 --record || echo "signoff run sau_head" >> $(SIGNOFF_FAILED)
 	signoff run signoff/sau_top.toml -j 8 --record || echo "signoff run sau_top" >> $(SIGNOFF_FAILED)
+	signoff run signoff/sau_head_b0.toml -j 8 --record || echo "signoff run sau_head_b0" >> $(SIGNOFF_FAILED)
+signoff-top-b0-run:
+	signoff run signoff/sau_top_b0.toml -j 6 --record || echo "signoff run sau_top_b0" >> $(SIGNOFF_FAILED)
+signoff-checks:
+	$(MAKE) -j1 -k measure flat-timing ir-sum scan-shift scan-shift-top reset-xcheck untimed-nets \
+	  || echo "A0 project checks" >> $(SIGNOFF_FAILED)
+	$(MAKE) -j1 -k b0-checks b0-test-checks b0-project-checks || echo "B0 checks" >> $(SIGNOFF_FAILED)
 
 # Landing checks, run by .ci/run
 .PHONY: ci

@@ -117,6 +117,6 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD with 
 | `make flat-timing`, `ir-sum` | flat timing of the top with its eight partitions at every corner and mode, and the two levels' static drops added |
 | `make untimed-nets` | the nets that the flow's timer leaves without a transition, on each level's final database |
 | `make b0-head`, `b0-top`, `b0-worklist`, `b0-checks`, `b0-test-checks`, `b0-project-checks`, `b0-signoff` | revision B0 from A0's routed databases: the ECO, route, last-violation and final stages with the hand-off views of both levels, the work list on A0, the B0 checks and their failing cases, B0's flat timing, IR sum, scan shift, netlist reset simulation and measurements, and B0's sign-off |
-| `make signoff` | A0 at both levels to GDS, then B0 from A0's routed databases (A0's top and B0's partition build side by side, then B0's top beside A0's two sign-off runs), the project's own checks, B0's two sign-off runs and B0's checks; it fails at the end if any run or check failed |
+| `make signoff` | A0 at both levels to GDS, then B0 from A0's routed databases, with `signoff run` on all four and every project check: A0's top and B0's partition build side by side; B0's top builds beside the sign-off runs of A0's partition, A0's top and B0's partition; B0's top is signed off beside A0's and then B0's project checks. It fails at the end if any run or check failed |
 
 Results go to `build/`, which is never committed.
