@@ -585,8 +585,8 @@ whole ``make signoff`` from a clean checkout has not run on these scripts.
      - State
    * - One whole ``make signoff`` from a clean checkout
      - SIGNOFF PASS for both revisions at both levels and every project check
-     - the last full run was h7 and t8; a run on these scripts is at the
-       partition's routed hold stage
+     - the last full run was h7 and t8; a run on these scripts has built
+       the A0 partition (byte for byte h12) and goes on from its last stage
      - Open: its stages take more than one working session. A0 and B0 pass
        from stage-by-stage builds of the same scripts.
 

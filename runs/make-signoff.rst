@@ -210,3 +210,43 @@ whole runs:
 * Macro grid halo of 0.27 um on h5's pins database: the VSS rail above bank 0
   gains its strap vias (14 vias where there were 2), with the same 218
   warnings from the grid generator as before.
+
+The run on the present scripts
+------------------------------
+
+A new ``make signoff`` was started in a fresh clone of commit 4d13b50 with
+an empty build folder outside the checkout, and has since been resumed on
+later commits of main. The A0 and B0 scripts did not change between those
+commits, so each resumption goes on from the last stage that ended (the
+stages are stamped by the content of their scripts). Its stages take longer
+than one working session, and a session's end stops them.
+
+What has ended so far:
+
+.. code-block:: text
+
+   stage                                        ran             threads  result
+   A0 partition, synthesis to detailed route    01:07 - 04:16   8        as in h12
+   A0 partition, routed hold stage              15:49 - 18:11   8        h12's route iteration counts, 0 markers
+   A0 partition, last-violation stage           18:11 - 19:41   8        0 markers, same counts as h12
+   A0 partition, final, GDS, views              19:41 - 19:45   8        the same as h12 (below)
+   B0 partition, ECO in both modes              19:45 - 19:49   4        shift-mode log the same as B0 on h12's
+   A0 top, synthesis to global route            19:45 - 20:01   4        beside the B0 partition's ECO and route
+
+The A0 partition's final DEF, netlist, abstract, constraints by mode and
+Liberty at all three corners are byte for byte those of h12 (compared with
+``md5sum``); its SPEF files differ from h12's only in the ``*DATE`` line, and
+its GDS only in the library and structure dates (compared record by record
+with the dates left out). The make rebuilt h12 exactly at the same thread
+counts.
+
+The times are of 26 December; the first line was the first session of the
+run, which was stopped twice later in the hold stage (once by the machine's
+out-of-memory killer beside other runs, once when the disk filled) and
+started again from it each time. The target was then changed so that A0's
+top and B0's partition build side by side, and B0's top beside the sign-off
+runs, which shortens the whole run by about the length of B0's partition.
+
+When this record was written, A0's top was in its detailed route and B0's
+partition in its route of the touched nets. The run has no sign-off result
+yet; this record gets it when the run ends.

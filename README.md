@@ -15,8 +15,8 @@ integration notes. The run records are in `runs/`.
 ## Status
 
 Not signed off as a whole: one whole `make signoff` from a clean checkout has not run to its end on these scripts (the
-last full run was h7 and t8, run record *make signoff from a clean checkout*; one started on these scripts is at the
-partition's routed hold stage). Every pass below comes from stage-by-stage builds with the committed scripts.
+last full run was h7 and t8; the one on these scripts has built the A0 partition, byte for byte h12, and goes on from
+its last stage). Every pass below comes from stage-by-stage builds with the committed scripts.
 
 Revision A0 passes `signoff run` at both levels: the partition (run h12) and the top (run t14, built from synthesis on
 h12's views) each end with SIGNOFF PASS, and on that pair flat timing, the IR sum, the scan shift simulations of the
@@ -91,11 +91,11 @@ levels (SIGNOFF PASS, B0 on h12 and B0 on t14), and on that pair every B0 projec
 hold-buffer and SLVT shares, flat timing, the IR sum, the scan shift simulations and the netlist reset simulation.
 
 Open: one whole `make signoff` from a clean checkout, which builds both revisions at both levels and has not run to
-its end on these scripts. Its stages take about 6 h for the partition, 2 h 15 min for the top and about 4 h for B0's
-partition, with B0's top and the sign-off runs after them, more than one working session; the run started here was
-stopped twice in the partition's routed hold stage (once for memory, once by the machine's out-of-memory killer beside
-B0's sign-off runs) and was started again there. Until it ends, neither revision is a release: the passes above come
-from stage-by-stage builds of the same scripts.
+its end on these scripts, so neither revision is a release yet: the passes above come from stage-by-stage builds of
+the same scripts. Its stages take more than one working session, and it is resumed from the last stage that ended (run
+record *make signoff from a clean checkout*, section *The run on the present scripts*). Its A0 partition has ended,
+and its final layout, netlist, abstract and timing views are those of h12 (byte for byte but for date stamps); A0's
+top and B0's partition were building side by side when these figures were written.
 
 ## Tools
 
