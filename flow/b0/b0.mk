@@ -8,8 +8,11 @@ B0_SESSION = flow/b0/session.tcl flow/b0/changes.tcl flow/b0/eco_steps.tcl flow/
 B0_HEAD_A0 = build/sau_head/6_final.odb build/sau_head/views/sau_head_slow.spef build/sau_head/views/sau_head_fast.spef
 B0_TOP_A0 = build/sau_top/6_final.odb build/sau_top/6_final.spef
 
-# Detailed routing needs 24 GB free on this shared machine
-B0_MEMORY = test $$(free -g | awk '/^Mem:/ {print $$7}') -ge 24 || (echo "B0: less than 24 GB available for detailed routing"; exit 1)
+# Detailed routing needs 24 GB free on this shared machine. make signoff builds
+# A0's top beside this, so a stage waits up to an hour for the memory, looking
+# once a minute, and fails if it never comes.
+B0_MEMORY = for i in $$(seq 60); do test $$(free -g | awk '/^Mem:/ {print $$7}') -ge 24 && exit 0; sleep 60; done; \
+  echo "B0: less than 24 GB available for detailed routing after an hour"; exit 1
 
 .PHONY: b0-head b0-top b0-worklist b0-retime b0-checks b0-test-checks b0-signoff
 
