@@ -232,6 +232,7 @@ What has ended so far:
    A0 partition, final, GDS, views              19:41 - 19:45   8        the same as h12 (below)
    B0 partition, ECO in both modes              19:45 - 19:49   4        shift-mode log the same as B0 on h12's
    A0 top, synthesis to global route            19:45 - 20:01   4        beside the B0 partition's ECO and route
+   A0 top, detailed route and ECO               20:01 - 21:05   4        0 markers (t14: 0)
 
 The A0 partition's final DEF, netlist, abstract, constraints by mode and
 Liberty at all three corners are byte for byte those of h12 (compared with
@@ -247,6 +248,6 @@ started again from it each time. The target was then changed so that A0's
 top and B0's partition build side by side, and B0's top beside the sign-off
 runs, which shortens the whole run by about the length of B0's partition.
 
-When this record was written, A0's top was in its detailed route and B0's
-partition in its route of the touched nets. The run has no sign-off result
+When this record was written, A0's top was in its routed hold stage and
+B0's partition in the third iteration of its route of the touched nets. The run has no sign-off result
 yet; this record gets it when the run ends.
