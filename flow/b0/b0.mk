@@ -86,8 +86,16 @@ $(B0_HEAD)/6_final.gds: $(B0_HEAD)/6_final.odb
 # A0's on the right edge (93.539 against 93.551 um), and the top's sign-off
 # failed on the difference (macros: lef/sau_head). A0's abstract is the B0
 # partition's view if B0's own has the same size and pins and obstructions
-# within A0's; else the rule fails.
-$(B0_HEAD)/views/sau_head.lef: $(B0_HEAD)/6_final.odb build/sau_head/views/sau_head.lef flow/b0/abstract_check.py
+# within A0's; else the rule fails. The views session below runs A0's views
+# script, which writes B0's own abstract to sau_head.lef too: in a make signoff
+# from a clean checkout it ran after the copy and left B0's own abstract as the
+# hand-off view. So that session removes the file it wrote, this rule waits for
+# it, and a stamp of the check's script redoes the copy where a build holds
+# the wrong one.
+$(B0_HEAD)/stamps/abstract.hash: FORCE
+	@flow/stamp.sh $@ flow/b0/abstract_check.py
+$(B0_HEAD)/views/sau_head.lef: $(B0_HEAD)/6_final.odb build/sau_head/views/sau_head.lef $(B0_HEAD)/stamps/abstract.hash \
+  $(B0_HEAD)/views/sau_head_func.sdc
 	python3 flow/b0/abstract_check.py $(B0_HEAD)/views/sau_head_own.lef build/sau_head/views/sau_head.lef $@
 
 # Timing views from A0's script, pointed at the B0 database
@@ -105,6 +113,7 @@ $(B0_HEAD)/views/sau_head_func.sdc: $(B0_HEAD)/6_final.odb $(B0_HEAD)/stamps/vie
 	  VIEW_SHIFT_SDC="constraints/sau_head_shift.sdc flow/b0/margins.sdc" \
 	  $(B0_OPENROAD) flow/sau_head/views.tcl > $(B0_HEAD)/logs/7_views.log 2>&1 \
 	  || (tail -20 $(B0_HEAD)/logs/7_views.log; exit 1)
+	rm -f $(B0_HEAD)/views/sau_head.lef
 
 # Routed pictures, as for A0
 $(B0_HEAD)/reports/6_final.png: $(B0_HEAD)/6_final.gds flow/route_image.py
