@@ -225,29 +225,70 @@ What has ended so far:
 
 .. code-block:: text
 
-   stage                                        ran             threads  result
-   A0 partition, synthesis to detailed route    01:07 - 04:16   8        as in h12
-   A0 partition, routed hold stage              15:49 - 18:11   8        h12's route iteration counts, 0 markers
-   A0 partition, last-violation stage           18:11 - 19:41   8        0 markers, same counts as h12
-   A0 partition, final, GDS, views              19:41 - 19:45   8        the same as h12 (below)
-   B0 partition, ECO in both modes              19:45 - 19:49   4        shift-mode log the same as B0 on h12's
-   A0 top, synthesis to global route            19:45 - 20:01   4        beside the B0 partition's ECO and route
-   A0 top, detailed route and ECO               20:01 - 21:05   4        0 markers (t14: 0)
+   stage                                        ran                   threads  result
+   A0 partition, synthesis to detailed route    26 Dec 01:07 - 04:16  8        as in h12
+   A0 partition, routed hold stage              26 Dec 15:49 - 18:11  8        h12's route iteration counts, 0 markers
+   A0 partition, last-violation stage           26 Dec 18:11 - 19:41  8        0 markers, same counts as h12
+   A0 partition, final, GDS, views              26 Dec 19:41 - 19:45  8        the same as h12 (below)
+   B0 partition, ECO in both modes              26 Dec 19:45 - 19:49  4        shift-mode log the same as B0 on h12's
+   A0 top, synthesis to global route            26 Dec 19:45 - 20:01  4        beside the B0 partition's ECO and route
+   A0 top, detailed route and ECO               26 Dec 20:01 - 21:05  4        0 markers (t14: 0)
+   A0 top, routed hold stage to views           26 Dec 21:38 - 22:49  4        the same as t14 (below)
+   B0 partition, route of the touched nets      26 Dec 21:38 - 23:50  4        the same violation counts per iteration as B0 on h12's sixth run
+   B0 partition, last-violation stage           26 Dec 23:51 - 27 Dec 01:30  10  as B0 on h12's sixth run
+   B0 partition, swap, final, GDS, views        27 Dec 01:30 - 01:35  4        2 cells swapped; setup +17.4 ps, hold +3.3 ps, 0 pins over 110 ps
+   A0 partition, signoff run --record           27 Dec 01:35 - 01:52  8 jobs   SIGNOFF PASS (below)
 
 The A0 partition's final DEF, netlist, abstract, constraints by mode and
 Liberty at all three corners are byte for byte those of h12 (compared with
 ``md5sum``); its SPEF files differ from h12's only in the ``*DATE`` line, and
 its GDS only in the library and structure dates (compared record by record
 with the dates left out). The make rebuilt h12 exactly at the same thread
-counts.
+counts. The same holds for A0's top against t14 (final DEF, netlist,
+abstract, Liberty at SS, TT and FF, constraints by mode; SPEF but for
+``*DATE``, GDS but for its dates) and for B0's partition against B0 on h12's
+sixth run (final DEF, GDS, netlist, Liberty, constraints and B0's own
+abstract; SPEF but for ``*DATE``).
 
-The times are of 26 December; the first line was the first session of the
-run, which was stopped twice later in the hold stage (once by the machine's
-out-of-memory killer beside other runs, once when the disk filled) and
-started again from it each time. The target was then changed so that A0's
-top and B0's partition build side by side, and B0's top beside the sign-off
-runs, which shortens the whole run by about the length of B0's partition.
+One file was not the same: B0's hand-off abstract of the partition,
+``build/sau_head_b0/views/sau_head.lef``, which the B0 top is built and signed
+off against. It should be A0's abstract, copied once B0's own is found to
+have the same size and pins and obstructions within A0's (a B0 rule whose
+check printed ``b0_abstract PASS`` in this run). But the B0 views session runs
+A0's views script, which writes B0's own abstract to the same file; from a
+clean build the session ran after the copy and left B0's own abstract, whose
+obstructions end 12 nm short of A0's (93.539 against 93.551 um), the
+difference that B0's top sign-off rejects in its ``macros`` check. The
+stage-by-stage build had run the two in the other order. Commit d96f627
+makes the copy wait for the views session, has that session remove the file
+it wrote, and redoes the copy by a stamp of the check's script, so that a
+resumed ``make signoff`` mends the file and then rebuilds the B0 top's GDS,
+whose stamp covers that abstract. The B0 top was already building when this
+was found; it does not read this abstract before its GDS stage.
 
-When this record was written, A0's top was in its routed hold stage and
-B0's partition in the third iteration of its route of the touched nets. The run has no sign-off result
-yet; this record gets it when the run ends.
+A0's partition sign-off in this run (``signoff run signoff/sau_head.toml -j 8
+--record``):
+
+.. code-block:: text
+
+   SIGNOFF PASS sau_head: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.015251 hold_slack_ns=0.006595 power_mw=46.053 cell_area_um2=6527.9 synth_cells=37283
+
+The ``lock`` check is not applicable in the clean clone, which has no locked
+limits beside it (the tool prints "there is no ../shared/lock"), so the run
+counts 27 checks where the stage-by-stage run of h12 counted 28. The figures
+are h12's.
+
+The times are of 26 and 27 December. The run was stopped twice in the A0
+partition's hold stage (once by the machine's out-of-memory killer beside
+other runs, once when the disk filled) and started again from it each time,
+and it is stopped at the end of each working session and resumed on the
+present commit of main. The target was changed on the way so that A0's top
+and B0's partition build side by side, and B0's top beside the sign-off runs,
+which shortens the whole run by about the length of B0's partition.
+
+When this record was written, the run was in its third step: A0's top in
+its ``signoff run`` (A0's partition passed, B0's partition comes next) beside
+B0's top in its route of the touched nets. B0's top sign-off and the project
+checks of both revisions follow. The run has no whole result yet; this
+record gets it when the run ends.

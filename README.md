@@ -15,8 +15,8 @@ integration notes. The run records are in `runs/`.
 ## Status
 
 Not signed off as a whole: one whole `make signoff` from a clean checkout has not run to its end on these scripts (the
-last full run was h7 and t8; the one on these scripts has built the A0 partition, byte for byte h12, and goes on from
-its last stage). Every pass below comes from stage-by-stage builds with the committed scripts.
+last full run was h7 and t8; the one on these scripts has rebuilt A0 at both levels and B0's partition, each the same as
+h12, t14 and B0 on h12 but for date stamps, signed A0's partition off again and goes on from its last stage). Every pass below comes from stage-by-stage builds with the committed scripts.
 
 Revision A0 passes `signoff run` at both levels: the partition (run h12) and the top (run t14, built from synthesis on
 h12's views) each end with SIGNOFF PASS, and on that pair flat timing, the IR sum, the scan shift simulations of the
@@ -93,9 +93,12 @@ hold-buffer and SLVT shares, flat timing, the IR sum, the scan shift simulations
 Open: one whole `make signoff` from a clean checkout, which builds both revisions at both levels and has not run to
 its end on these scripts, so neither revision is a release yet: the passes above come from stage-by-stage builds of
 the same scripts. Its stages take more than one working session, and it is resumed from the last stage that ended (run
-record *make signoff from a clean checkout*, section *The run on the present scripts*). Its A0 partition has ended,
-and its final layout, netlist, abstract and timing views are those of h12 (byte for byte but for date stamps); A0's
-top and B0's partition were building side by side when these figures were written.
+record *make signoff from a clean checkout*, section *The run on the present scripts*). A0's partition and top and
+B0's partition have ended, their layouts, netlists and timing views the same as h12, t14 and B0 on h12 (byte for byte
+but for date stamps), and A0's partition passed `signoff run` in it again. The run found one fault of the target:
+B0's views session left B0's own abstract of the partition where A0's copied abstract belongs (12 nm short, which the
+B0 top's `macros` check rejects); the rule is mended and the resumed run redoes the copy and the B0 top's GDS. When
+these figures were written, A0's top was in its `signoff run` beside the route of B0's top.
 
 ## Tools
 
