@@ -238,6 +238,8 @@ What has ended so far:
    B0 partition, last-violation stage           26 Dec 23:51 - 27 Dec 01:30  10  as B0 on h12's sixth run
    B0 partition, swap, final, GDS, views        27 Dec 01:30 - 01:35  4        2 cells swapped; setup +17.4 ps, hold +3.3 ps, 0 pins over 110 ps
    A0 partition, signoff run --record           27 Dec 01:35 - 01:52  8 jobs   SIGNOFF PASS (below)
+   A0 top, signoff run --record                 27 Dec 01:52 - 02:41  8 jobs   SIGNOFF PASS (below)
+   B0 top, ECO in both modes and route          27 Dec 01:35 - 02:41  4        0 markers, beside the sign-off runs
 
 The A0 partition's final DEF, netlist, abstract, constraints by mode and
 Liberty at all three corners are byte for byte those of h12 (compared with
@@ -274,10 +276,20 @@ A0's partition sign-off in this run (``signoff run signoff/sau_head.toml -j 8
    SIGNOFF PASS sau_head: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    setup_slack_ns=0.015251 hold_slack_ns=0.006595 power_mw=46.053 cell_area_um2=6527.9 synth_cells=37283
 
+A0's top sign-off in this run (``signoff run signoff/sau_top.toml -j 8
+--record``, on the partition's views from this run):
+
+.. code-block:: text
+
+   SIGNOFF PASS sau_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   setup_slack_ns=0.016956 hold_slack_ns=0.003168 power_mw=377.62 synth_cells=20716 die_area_um2=2.1414e+05
+   drc: the kit's deck, 3 of 3 items, 3,004 s
+
 The ``lock`` check is not applicable in the clean clone, which has no locked
-limits beside it (the tool prints "there is no ../shared/lock"), so the run
-counts 27 checks where the stage-by-stage run of h12 counted 28. The figures
-are h12's.
+limits beside it (the tool says that it compared nothing), so the runs
+count 27 and 28 checks where the stage-by-stage runs of h12 and t14 counted
+28 and 29. The recorded figures are those of h12 and t14 to the last digit,
+so ``runs/signoff.csv`` is unchanged by them.
 
 The times are of 26 and 27 December. The run was stopped twice in the A0
 partition's hold stage (once by the machine's out-of-memory killer beside
@@ -287,8 +299,7 @@ present commit of main. The target was changed on the way so that A0's top
 and B0's partition build side by side, and B0's top beside the sign-off runs,
 which shortens the whole run by about the length of B0's partition.
 
-When this record was written, the run was in its third step: A0's top in
-its ``signoff run`` (A0's partition passed, B0's partition comes next) beside
-B0's top in its route of the touched nets. B0's top sign-off and the project
-checks of both revisions follow. The run has no whole result yet; this
-record gets it when the run ends.
+When this record was written, the run was in its third step: B0's
+partition in its ``signoff run`` beside B0's top in its last-violation stage.
+B0's top sign-off and the project checks of both revisions follow. The run has
+no whole result yet; this record gets it when the run ends.
