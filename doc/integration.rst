@@ -588,7 +588,7 @@ whole ``make signoff`` from a clean checkout has not run on these scripts.
      - the last full run was h7 and t8; a run on these scripts has built
        A0 at both levels and B0's partition (the same as h12, t14 and B0 on
        h12 but for date stamps), passed ``signoff run`` on A0 at both
-       levels again and goes on from its last stage
+       levels and on B0's partition again and goes on from its last stage
      - Open: its stages take more than one working session. A0 and B0 pass
        from stage-by-stage builds of the same scripts.
 

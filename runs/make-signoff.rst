@@ -240,6 +240,7 @@ What has ended so far:
    A0 partition, signoff run --record           27 Dec 01:35 - 01:52  8 jobs   SIGNOFF PASS (below)
    A0 top, signoff run --record                 27 Dec 01:52 - 02:41  8 jobs   SIGNOFF PASS (below)
    B0 top, ECO in both modes and route          27 Dec 01:35 - 02:41  4        0 markers, beside the sign-off runs
+   B0 partition, signoff run --record           27 Dec 02:41 - 03:04  8 jobs   SIGNOFF PASS (below)
 
 The A0 partition's final DEF, netlist, abstract, constraints by mode and
 Liberty at all three corners are byte for byte those of h12 (compared with
@@ -285,10 +286,18 @@ A0's top sign-off in this run (``signoff run signoff/sau_top.toml -j 8
    setup_slack_ns=0.016956 hold_slack_ns=0.003168 power_mw=377.62 synth_cells=20716 die_area_um2=2.1414e+05
    drc: the kit's deck, 3 of 3 items, 3,004 s
 
+B0's partition sign-off in this run (``signoff run signoff/sau_head_b0.toml
+-j 8 --record``):
+
+.. code-block:: text
+
+   SIGNOFF PASS sau_head_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   setup_slack_ns=0.018734 hold_slack_ns=0.00334 power_mw=46.059 synth_cells=47885 cell_area_um2=6543.7
+
 The ``lock`` check is not applicable in the clean clone, which has no locked
 limits beside it (the tool says that it compared nothing), so the runs
-count 27 and 28 checks where the stage-by-stage runs of h12 and t14 counted
-28 and 29. The recorded figures are those of h12 and t14 to the last digit,
+count 27, 28 and 28 checks where the stage-by-stage runs of h12, t14 and B0
+on h12 counted 28, 29 and 29. The recorded figures are theirs to the last digit,
 so ``runs/signoff.csv`` is unchanged by them.
 
 The times are of 26 and 27 December. The run was stopped twice in the A0
@@ -299,7 +308,7 @@ present commit of main. The target was changed on the way so that A0's top
 and B0's partition build side by side, and B0's top beside the sign-off runs,
 which shortens the whole run by about the length of B0's partition.
 
-When this record was written, the run was in its third step: B0's
-partition in its ``signoff run`` beside B0's top in its last-violation stage.
-B0's top sign-off and the project checks of both revisions follow. The run has
-no whole result yet; this record gets it when the run ends.
+When this record was written, the run was in its third step, with only
+B0's top left in it, in its last-violation stage. B0's top sign-off and the
+project checks of both revisions follow. The run has no whole result yet; this
+record gets it when the run ends.

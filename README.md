@@ -16,7 +16,7 @@ integration notes. The run records are in `runs/`.
 
 Not signed off as a whole: one whole `make signoff` from a clean checkout has not run to its end on these scripts (the
 last full run was h7 and t8; the one on these scripts has rebuilt A0 at both levels and B0's partition, each the same as
-h12, t14 and B0 on h12 but for date stamps, signed A0 off again at both levels and goes on from its last stage). Every pass below comes from stage-by-stage builds with the committed scripts.
+h12, t14 and B0 on h12 but for date stamps, signed A0 off again at both levels and B0's partition, and goes on from its last stage). Every pass below comes from stage-by-stage builds with the committed scripts.
 
 Revision A0 passes `signoff run` at both levels: the partition (run h12) and the top (run t14, built from synthesis on
 h12's views) each end with SIGNOFF PASS, and on that pair flat timing, the IR sum, the scan shift simulations of the
@@ -95,10 +95,10 @@ its end on these scripts, so neither revision is a release yet: the passes above
 the same scripts. Its stages take more than one working session, and it is resumed from the last stage that ended (run
 record *make signoff from a clean checkout*, section *The run on the present scripts*). A0's partition and top and
 B0's partition have ended, their layouts, netlists and timing views the same as h12, t14 and B0 on h12 (byte for byte
-but for date stamps), and A0's partition and top passed `signoff run` in it again, with the same recorded figures. The run found one fault of the target:
+but for date stamps), and A0's partition and top and B0's partition passed `signoff run` in it again, with the same recorded figures. The run found one fault of the target:
 B0's views session left B0's own abstract of the partition where A0's copied abstract belongs (12 nm short, which the
 B0 top's `macros` check rejects); the rule is mended and the resumed run redoes the copy and the B0 top's GDS. When
-these figures were written, B0's partition was in its `signoff run` beside the last-violation stage of B0's top.
+these figures were written, B0's top was in its last-violation stage; its sign-off and the project checks follow.
 
 ## Tools
 
