@@ -496,3 +496,25 @@ routing.
      -
      - 0.80% added or moved (175 added, 56 moved, 157 resized), clock tree unchanged; flat timing with the B0 partition: setup +8.6 ps, hold +3.3 ps; IR sum VDD 1.903%, VSS 1.933%
      - B0: legalization by shifting, and B0's sign-off runs
+   * - make signoff at 62395d2, A0
+     - sau_head and sau_top, revision A0
+     - the whole target in a clean checkout: synthesis to GDS, views, ``signoff run --record`` (SIGNOFF PASS, 27 and 28 checks, the lock not applicable in the clone), every A0 project check passed; layouts and views those of h12 and t14 byte for byte but for date stamps
+     - +15.3 (sau_head), +17.0 (sau_top), sign-off
+     - 0
+     - +6.6 (sau_head), +3.2 (sau_top), sign-off
+     - not reported
+     - 0 router markers, deck passes
+     - 6,527.9 (sau_head), 4,595.5 (sau_top)
+     - see B0 row below
+     - make signoff from a clean checkout
+   * - make signoff at 62395d2, B0
+     - sau_head_b0 and sau_top_b0, revision B0
+     - the whole target in a clean checkout: B0's ECO stages on the A0 databases above, views, ``signoff run --record`` (SIGNOFF PASS, 28 and 29 checks), every B0 project check passed; layouts and views those of B0 on h12 and B0 on t14 byte for byte but for date stamps
+     - +18.7 (sau_head_b0), +21.3 (sau_top_b0), sign-off
+     - 0
+     - +3.3 (sau_head_b0), +3.7 (sau_top_b0), with 10 ps uncertainty, sign-off
+     - not reported
+     - 0 router markers, deck passes
+     - 6,543.7 (sau_head_b0), 4,622 (sau_top_b0)
+     - 0.46% and 0.80% added or moved, clock trees unchanged; hold buffers 4.96%; flat timing setup +8.6 ps, hold +3.3 ps
+     - make signoff from a clean checkout

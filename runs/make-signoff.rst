@@ -214,14 +214,21 @@ whole runs:
 The run on the present scripts
 ------------------------------
 
-A new ``make signoff`` was started in a fresh clone of commit 4d13b50 with
-an empty build folder outside the checkout, and has since been resumed on
-later commits of main. The A0 and B0 scripts did not change between those
-commits, so each resumption goes on from the last stage that ended (the
-stages are stamped by the content of their scripts). Its stages take longer
-than one working session, and a session's end stops them.
+``make signoff`` was started in a fresh clone of commit 4d13b50 with an empty
+build folder outside the checkout, on the 15-core machine, and resumed on
+later commits of main; its last resumption ran at commit 62395d2 and ended
+with::
 
-What has ended so far:
+   make signoff: every sign-off run and project check passed
+
+Every stage is stamped by the content of its scripts and inputs, not by file
+dates, so a resumption redoes each stage whose inputs changed and goes on from
+the last stage that ended. The A0 and B0 flow scripts did not change between
+4d13b50 and 62395d2 except for the B0 hand-off abstract rule (commit d96f627,
+below), whose stage and the B0 top's GDS after it were redone. At 62395d2
+every file in the build folder is what the scripts of that commit make from
+the committed files. The stages take longer than one working session, and a
+session's end stops them, which is why the run is in eight parts.
 
 .. code-block:: text
 
@@ -237,78 +244,115 @@ What has ended so far:
    B0 partition, route of the touched nets      26 Dec 21:38 - 23:50  4        the same violation counts per iteration as B0 on h12's sixth run
    B0 partition, last-violation stage           26 Dec 23:51 - 27 Dec 01:30  10  as B0 on h12's sixth run
    B0 partition, swap, final, GDS, views        27 Dec 01:30 - 01:35  4        2 cells swapped; setup +17.4 ps, hold +3.3 ps, 0 pins over 110 ps
-   A0 partition, signoff run --record           27 Dec 01:35 - 01:52  8 jobs   SIGNOFF PASS (below)
-   A0 top, signoff run --record                 27 Dec 01:52 - 02:41  8 jobs   SIGNOFF PASS (below)
    B0 top, ECO in both modes and route          27 Dec 01:35 - 02:41  4        0 markers, beside the sign-off runs
-   B0 partition, signoff run --record           27 Dec 02:41 - 03:04  8 jobs   SIGNOFF PASS (below)
+   B0 partition, hand-off abstract copy         27 Dec 03:19 - 03:20  1        redone after d96f627: A0's abstract, 548 pins, size equal
+   A0 partition, signoff run --record           27 Dec 03:20 - 03:34  8 jobs   SIGNOFF PASS (below)
+   B0 top, last-violation stage                 27 Dec 03:20 - 04:14  4        log the same as B0 on t14's but for run times
+   B0 top, swap, final, GDS, views              27 Dec 04:14 - 04:18  4        setup +24.2 ps, hold +1.7 ps, 0 pins over 110 ps (flow's extraction)
+   A0 top, signoff run --record                 27 Dec 03:34 - 04:21  8 jobs   SIGNOFF PASS (below)
+   B0 partition, signoff run --record           27 Dec 04:21 - 04:35  8 jobs   SIGNOFF PASS (below)
+   B0 top, signoff run --record                 27 Dec 04:35 - 05:46  6 jobs   SIGNOFF PASS (below)
+   A0 and B0 project checks                     27 Dec 04:35 - 05:54  1 to 2   every check passed (below)
+
+The sign-off runs of A0's partition, A0's top and B0's partition had also
+ended with SIGNOFF PASS in the seventh part (27 Dec 01:35 - 03:04) with the
+same figures; the target does not keep a verdict, so the eighth part ran
+them again.
 
 The A0 partition's final DEF, netlist, abstract, constraints by mode and
 Liberty at all three corners are byte for byte those of h12 (compared with
 ``md5sum``); its SPEF files differ from h12's only in the ``*DATE`` line, and
 its GDS only in the library and structure dates (compared record by record
 with the dates left out). The make rebuilt h12 exactly at the same thread
-counts. The same holds for A0's top against t14 (final DEF, netlist,
-abstract, Liberty at SS, TT and FF, constraints by mode; SPEF but for
-``*DATE``, GDS but for its dates) and for B0's partition against B0 on h12's
-sixth run (final DEF, GDS, netlist, Liberty, constraints and B0's own
-abstract; SPEF but for ``*DATE``).
+counts. The same holds for A0's top against t14, for B0's partition against
+B0 on h12's sixth run, and for B0's top against B0 on t14: final DEF,
+netlist, abstract, Liberty at SS, TT and FF and constraints by mode byte for
+byte, SPEF at every corner but for ``*DATE``, and the final and hand-off GDS
+the same in all 19,548,950 records but for their dates. B0's hand-off
+abstract of the partition is A0's, byte for byte, in both builds.
 
-One file was not the same: B0's hand-off abstract of the partition,
-``build/sau_head_b0/views/sau_head.lef``, which the B0 top is built and signed
-off against. It should be A0's abstract, copied once B0's own is found to
-have the same size and pins and obstructions within A0's (a B0 rule whose
-check printed ``b0_abstract PASS`` in this run). But the B0 views session runs
-A0's views script, which writes B0's own abstract to the same file; from a
-clean build the session ran after the copy and left B0's own abstract, whose
-obstructions end 12 nm short of A0's (93.539 against 93.551 um), the
+One file was not the same before the fix: B0's hand-off abstract of the
+partition, ``build/sau_head_b0/views/sau_head.lef``, which the B0 top is
+built and signed off against. It should be A0's abstract, copied once B0's
+own is found to have the same size and pins and obstructions within A0's (a
+B0 rule whose check prints ``b0_abstract PASS``). But the B0 views session
+runs A0's views script, which writes B0's own abstract to the same file; from
+a clean build the session ran after the copy and left B0's own abstract,
+whose obstructions end 12 nm short of A0's (93.539 against 93.551 um), the
 difference that B0's top sign-off rejects in its ``macros`` check. The
 stage-by-stage build had run the two in the other order. Commit d96f627
 makes the copy wait for the views session, has that session remove the file
-it wrote, and redoes the copy by a stamp of the check's script, so that a
-resumed ``make signoff`` mends the file and then rebuilds the B0 top's GDS,
-whose stamp covers that abstract. The B0 top was already building when this
-was found; it does not read this abstract before its GDS stage.
+it wrote, and redoes the copy by a stamp of the check's script. The resumed
+run redid the copy and then the B0 top's GDS, whose stamp covers that
+abstract; the B0 top does not read it before its GDS stage.
 
-A0's partition sign-off in this run (``signoff run signoff/sau_head.toml -j 8
---record``):
+Sign-off verdicts of the run (eighth part, ``signoff run --record``):
 
 .. code-block:: text
 
    SIGNOFF PASS sau_head: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    setup_slack_ns=0.015251 hold_slack_ns=0.006595 power_mw=46.053 cell_area_um2=6527.9 synth_cells=37283
 
-A0's top sign-off in this run (``signoff run signoff/sau_top.toml -j 8
---record``, on the partition's views from this run):
-
-.. code-block:: text
-
    SIGNOFF PASS sau_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
    setup_slack_ns=0.016956 hold_slack_ns=0.003168 power_mw=377.62 synth_cells=20716 die_area_um2=2.1414e+05
-   drc: the kit's deck, 3 of 3 items, 3,004 s
-
-B0's partition sign-off in this run (``signoff run signoff/sau_head_b0.toml
--j 8 --record``):
-
-.. code-block:: text
+   drc: the kit's deck, 3 of 3 items, 2,836 s
 
    SIGNOFF PASS sau_head_b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
    setup_slack_ns=0.018734 hold_slack_ns=0.00334 power_mw=46.059 synth_cells=47885 cell_area_um2=6543.7
 
+   SIGNOFF PASS sau_top_b0: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+   setup_slack_ns=0.021251 hold_slack_ns=0.003672 power_mw=377.76 synth_cells=28957 cell_area_um2=4622
+   drc: the kit's deck, 3 of 3 items on 432 of 2,158 windows, 4,230 s
+
 The ``lock`` check is not applicable in the clean clone, which has no locked
-limits beside it (the tool says that it compared nothing), so the runs
-count 27, 28 and 28 checks where the stage-by-stage runs of h12, t14 and B0
-on h12 counted 28, 29 and 29. The recorded figures are theirs to the last digit,
-so ``runs/signoff.csv`` is unchanged by them.
+limits beside it (the tool says that it compared nothing), so the runs count
+27, 28, 28 and 29 checks where the stage-by-stage runs of h12, t14, B0 on h12
+and B0 on t14 counted 28, 29, 29 and 30 with the lock compared. The recorded
+figures are theirs to the last digit, so ``runs/signoff.csv`` is unchanged by
+them (``git status`` in the clone was clean after the run).
+
+Project checks of the run (eighth part):
+
+.. code-block:: text
+
+   A0 (h12 and t14 rebuilt)
+   slvt_share_sau_head 0.00% 28% PASS
+   hold_buffer_share_sau_head 4.97% 8% PASS
+   top_channel_width 8.072um 10um PASS
+   flat timing: func SS setup +1.4 ps, FF hold +6.6 ps; FLAT TIMING PASS (6 of 6 corner and mode runs)
+   IR sum: VDD 1.927%, VSS 1.933% of 0.7 V; IR SUM PASS
+   scan shift, partition: 4 chains, 5,422 flops, 0 of 256 bits wrong each; SCAN PASS
+   scan shift, top: 36 chains, 0 with errors; SCAN PASS
+   four-state reset simulation: 2,495 checks, 0 unknown; XCHECK PASS
+   untimed nets: partition 97, top 48, each from a tie cell with one load of at most
+   2.0 fF, or a partition output loaded within the partition's output load; PASS
+
+   B0 (B0 on h12 and B0 on t14 rebuilt)
+   b0_changes sau_head instances 47894 added 91 removed 0 resized 130 moved 129 added_or_moved 0.46% limit 2% PASS
+   b0_changes sau_top instances 28965 added 175 removed 0 resized 157 moved 56 added_or_moved 0.80% limit 2% PASS
+   b0_fixed sau_head macros 9 clock_cells 783 pins 548 changed 0 PASS
+   b0_fixed sau_top macros 8 clock_cells 711 pins 3364 changed 0 PASS
+   hold_buffer_share_sau_head 4.96% 8% PASS
+   slvt_share_sau_head 0.00%, slvt_share_sau_top 0.00% (28%) PASS
+   IR sum: VDD 1.903%, VSS 1.933% of 0.7 V; IR SUM PASS
+   scan shift: the partition's 4 chains and the top's 36; SCAN PASS
+   four-state reset simulation on the B0 netlists: 2,495 checks, 0 unknown; XCHECK PASS
+   flat timing with 10 ps hold uncertainty: func SS setup +8.6 ps, FF hold +3.3 ps; FLAT TIMING PASS
+   the B0 checks' own failing inputs: 3% of cells moved, a moved macro, clock buffer
+   and pin, 12.80% delay cells, a changed abstract pin, a wider obstruction and a
+   sized clock buffer each made their check fail, as they must
 
 The times are of 26 and 27 December. The run was stopped twice in the A0
 partition's hold stage (once by the machine's out-of-memory killer beside
 other runs, once when the disk filled) and started again from it each time,
-and it is stopped at the end of each working session and resumed on the
+and it was stopped at the end of each working session and resumed on the
 present commit of main. The target was changed on the way so that A0's top
 and B0's partition build side by side, and B0's top beside the sign-off runs,
-which shortens the whole run by about the length of B0's partition.
+which shortens the whole run by about the length of B0's partition. The
+stages of the table add up to about 19 hours; their longest chain (A0's
+partition, B0's partition, B0's top and its sign-off), which is the run's
+length without stops, is about 15 hours, most of it in the two partitions'
+routed repair stages.
 
-When this record was written, the run was in its third step, with only
-B0's top left in it, in its last-violation stage. B0's top sign-off and the
-project checks of both revisions follow. The run has no whole result yet; this
-record gets it when the run ends.
+The make logs of the eight parts are not committed (logs are not); the
+verdict lines and figures above are copied from them.

@@ -7,16 +7,24 @@ sends each 256-bit half row with its BF16 softmax weight to the matrix engine. I
 (`sau_head`, eight 256x128 value banks and one 128x64 row-state macro each) under a top (`sau_top`) that holds the
 AHB-Lite registers, the row and tile sequencer, the score and fill distribution and the output stages.
 
-<img src="runs/sau_top/routed.png" width="760" alt="sau_top routed (run t14)">
+<img src="runs/sau_top/routed.png" width="760" alt="sau_top routed (run t14, the layout that the clean make signoff at 62395d2 rebuilt byte for byte)">
 
 The design is described in `doc/` (reStructuredText): the specification, the interface, the design review and the
 integration notes. The run records are in `runs/`.
 
 ## Status
 
-Not signed off as a whole: one whole `make signoff` from a clean checkout has not run to its end on these scripts (the
-last full run was h7 and t8; the one on these scripts has rebuilt A0 at both levels and B0's partition, each the same as
-h12, t14 and B0 on h12 but for date stamps, signed A0 off again at both levels and B0's partition, and goes on from its last stage). Every pass below comes from stage-by-stage builds with the committed scripts.
+Release 1.0. Both revisions are signed off at both levels from one whole `make signoff` in a clean checkout, at commit
+62395d2 (started in a fresh clone with an empty build folder, resumed across working sessions; every stage is stamped
+by the content of its inputs, so the build is what that commit's scripts make; the commits after it change documents and
+run records only). It ended "make signoff: every sign-off
+run and project check passed": SIGNOFF PASS for `sau_head`, `sau_top`, `sau_head_b0` and `sau_top_b0`, and every
+project check of both revisions passed (run record *make signoff from a clean checkout*, section *The run on the
+present scripts*). The layouts, netlists and views that it built are those of the stage-by-stage runs h12, t14, B0 on
+h12 and B0 on t14 byte for byte, but for date stamps in SPEF and GDS, and its recorded sign-off figures equal theirs to
+the last digit; so the figures below, named by those runs, are also the figures of the clean run. The clean clone has
+no locked limits beside it, so its `lock` check is not applicable there; the stage-by-stage runs compared the lock
+and passed it.
 
 Revision A0 passes `signoff run` at both levels: the partition (run h12) and the top (run t14, built from synthesis on
 h12's views) each end with SIGNOFF PASS, and on that pair flat timing, the IR sum, the scan shift simulations of the
@@ -78,7 +86,7 @@ views); B0's from the runs above. The table gives, for each target, the newest m
 | Instances added or moved by B0 | at most 2% per level | | | partition 0.46% (91 added, 129 moved, 130 resized of 47,894); top 0.80% (175 added, 56 moved, 157 resized of 28,965); clock trees, macros and pins unchanged (`make b0-checks`) |
 | Starting utilization of the partition | 56% | 56.15% | h8 (`make check-head`) | |
 | Bench, coverage, mutants at both levels | pass | pass (mutants 29/30 and 19/20 at sau_head, 30/30 and 19/20 at sau_top; the three survivors are unreachable from the top, run record *Bench, mutants and the project's own checks*) | h12 and t14 sign-off | RTL unchanged |
-| Full `signoff run` at both levels | SIGNOFF PASS | sau_head: SIGNOFF PASS, 28 checks (h12); sau_top: SIGNOFF PASS, 29 checks (t14 on h12's views) | h12, t14 | sau_head: SIGNOFF PASS, 29 checks (B0 on h12); sau_top: SIGNOFF PASS, 30 checks (B0 on t14 on the B0 partition's views) |
+| Full `signoff run` at both levels | SIGNOFF PASS | sau_head: SIGNOFF PASS, 28 checks (h12); sau_top: SIGNOFF PASS, 29 checks (t14 on h12's views); the same figures in the clean `make signoff` at 62395d2 (27 and 28 checks, the lock not applicable there) | h12, t14, clean `make signoff` | sau_head: SIGNOFF PASS, 29 checks (B0 on h12); sau_top: SIGNOFF PASS, 30 checks (B0 on t14 on the B0 partition's views); the same figures in the clean `make signoff` at 62395d2 (28 and 29 checks) |
 
 Closed: specification, reference model, RTL of both levels (frozen), the self-checking bench (seven runs), constraints
 by level and mode, both levels' flows to a routed GDS with a threshold swap and repair stages on the routed layout,
@@ -89,16 +97,14 @@ and on that pair flat timing, the IR sum, the scan shift simulations, the untime
 Revision B0 (the ECO, route, last-violation and threshold-swap stages on A0's routed databases) signs off at both
 levels (SIGNOFF PASS, B0 on h12 and B0 on t14), and on that pair every B0 project check passes: instances added or moved, fixed macros, clock trees and pins,
 hold-buffer and SLVT shares, flat timing, the IR sum, the scan shift simulations and the netlist reset simulation.
+One whole `make signoff` from a clean checkout at commit 62395d2 rebuilt all four of these and ended with SIGNOFF PASS
+for all four and every project check passed.
 
-Open: one whole `make signoff` from a clean checkout, which builds both revisions at both levels and has not run to
-its end on these scripts, so neither revision is a release yet: the passes above come from stage-by-stage builds of
-the same scripts. Its stages take more than one working session, and it is resumed from the last stage that ended (run
-record *make signoff from a clean checkout*, section *The run on the present scripts*). A0's partition and top and
-B0's partition have ended, their layouts, netlists and timing views the same as h12, t14 and B0 on h12 (byte for byte
-but for date stamps), and A0's partition and top and B0's partition passed `signoff run` in it again, with the same recorded figures. The run found one fault of the target:
-B0's views session left B0's own abstract of the partition where A0's copied abstract belongs (12 nm short, which the
-B0 top's `macros` check rejects); the rule is mended and the resumed run redoes the copy and the B0 top's GDS. When
-these figures were written, B0's top was in its last-violation stage; its sign-off and the project checks follow.
+Open: nothing of the requirements. `signoff/pending` is empty. Weaknesses that stay, with their figures: flat timing
+of A0 leaves +1.4 ps of setup in function mode at SS, the least margin in the design; the functional bench leaves three
+mutants alive, in logic that this top never drives into a state where they act (run record *Bench, mutants and the
+project's own checks*); the sign-off runs the deck on a drawn sample of windows (46 of the partition's 230, 432 of the top's 2,158), not on the whole die; and one
+whole `make signoff` takes about 15 hours without stops, longer than one working session.
 
 ## Tools
 
