@@ -606,7 +606,9 @@ missed; the list of pending items is empty.
        does for any die of over 36 of them: 46 of the partition's 230 and
        432 of the top's 2,158 (h12, t14, B0 on h12, B0 on t14 and the clean
        run); ``--seed`` draws others
-     - Passes on the windows run; the windows not drawn were not run.
+     - Passes on the windows run, and on a second draw of 46 windows of
+       each partition (run record *make signoff from a clean checkout*);
+       the windows not drawn were not run.
 
 The functional bench leaves three mutants alive, all in logic that this top
 never drives into a state where they act (the queue count of a bank queue,

@@ -342,6 +342,30 @@ Project checks of the run (eighth part):
    and pin, 12.80% delay cells, a changed abstract pin, a wider obstruction and a
    sized clock buffer each made their check fail, as they must
 
+After the run, ``signoff run --release`` (the release bars, under which
+nothing may be open) ran on the same build folder, 27 Dec 06:06 - 07:37, on
+the partitions at 4 jobs each and then the tops at 7 jobs each:
+
+.. code-block:: text
+
+   SIGNOFF PASS sau_head: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sau_head_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sau_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS sau_top_b0: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   drc: 1,458 s, 1,521 s, 3,278 s and 3,758 s, on the same windows as above
+
+Without ``--record`` the ``record`` check compares the run's figures with
+``runs/signoff.csv`` and passed on all four (15 and 16 items), so the figures
+of the rows there are those of this build.
+
+The deck runs on a drawn sample of 10 um windows (46 of the partition's 230,
+432 of the top's 2,158). As a review of other windows, ``signoff run --only
+drc --seed N`` drew another 46 on each partition in the same build, 27 Dec
+07:50 - 08:00: ``drc`` passed on ``sau_head`` (seed 2, 3 of 3 items) and on
+``sau_head_b0`` (seed 3, 3 of 3 items). Such a run is partial and no
+sign-off; it is recorded here as a wider look at the layout, and the windows
+that no draw took were not run.
+
 The times are of 26 and 27 December. The run was stopped twice in the A0
 partition's hold stage (once by the machine's out-of-memory killer beside
 other runs, once when the disk filled) and started again from it each time,

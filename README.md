@@ -22,7 +22,7 @@ run and project check passed": SIGNOFF PASS for `sau_head`, `sau_top`, `sau_head
 project check of both revisions passed (run record *make signoff from a clean checkout*, section *The run on the
 present scripts*). The layouts, netlists and views that it built are those of the stage-by-stage runs h12, t14, B0 on
 h12 and B0 on t14 byte for byte, but for date stamps in SPEF and GDS, and its recorded sign-off figures equal theirs to
-the last digit; so the figures below, named by those runs, are also the figures of the clean run. The clean clone has
+the last digit; so the figures below, named by those runs, are also the figures of the clean run. `signoff run --release` on that build passed at all four as well. The clean clone has
 no locked limits beside it, so its `lock` check is not applicable there; the stage-by-stage runs compared the lock
 and passed it.
 
