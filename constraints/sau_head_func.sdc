@@ -16,9 +16,14 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The value banks and the row-state macro have typical views only, so they carry 10%.
+# The value banks and the row-state macro have typical views only, so they carry
+# 10% on their delay arcs and on their setup and hold checks. The check factor
+# is 1.10 early and late alike: OpenSTA takes a hold check with the early factor,
+# and both requirements must grow.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
 
 # Electrical
 set_max_transition 150 [current_design]
