@@ -337,20 +337,22 @@ outside the reset synchronizers resets synchronously.
    * - ``rst_n``
      - at any time, asynchronous to ``clk``
      - through the core reset synchronizer, two ``clk`` edges later inside
-     - 16 ``clk`` cycles
+     - 16 ``clk`` cycles and 2 ``hclk`` cycles
    * - ``hresetn``
      - synchronous to ``hclk``
      - synchronous to ``hclk``, used directly
-     - 4 ``hclk`` cycles
+     - 4 ``hclk`` cycles and 2 ``clk`` cycles
 
-``score_ready``, ``fill_ready`` and every ``out_valid`` are low from the first
-``clk`` edge with ``rst_n`` low, so no link takes a beat in reset. While
+A link can still take a beat at the first ``clk`` edge with ``rst_n`` low
+(*Axbridge SAU interface*, section Resets). After that edge ``score_ready``,
+``fill_ready`` and every ``out_valid`` are low, so no link takes a beat. While
 ``hresetn`` is low the slave takes no transfer. In the shift mode
 ``test_mode`` bypasses the reset synchronizer, and ``rst_n`` is then a
 synchronous input timed like the other test pins.
 
 A partition's ``rst_n`` is never driven from the unit's port. It is the top's
-synchronized reset and acts as a synchronous reset inside the partition.
+synchronized reset and acts as a synchronous reset inside the partition, one
+edge late, since the partition registers it like every input.
 
 Scan
 ====
@@ -619,8 +621,8 @@ exercises, and its two branches stay uncovered.
 Estimates
 =========
 
-The value banks and row-state macros have typical views only. Their timing
-carries a 10% derate at every corner, and every figure that rests on them is
+The value banks and row-state macros have typical views only. Their delays
+and their setup and hold checks carry a 10% derate at every corner, and every figure that rests on them is
 an estimate, including the partition's Liberty arcs through the banks and the
 hold margins at the bank pins. Their power is taken as 2.0 mW per
 ``fakeram_256x128`` and 0.6 mW per ``fakeram7_128x64``, so the power and IR

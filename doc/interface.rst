@@ -198,10 +198,13 @@ phase, in which it takes exactly 2,048 fill beats, and then a score phase, in
 which it takes ``R`` score tiles of 128 beats, rows 0 to ``R - 1`` in order.
 The next fill phase opens only when every partition is idle, which is after
 the last output beat of the value tile has left every partition. The job ends
-when every partition is idle after the last tile, and ``BUSY`` clears a few
-``hclk`` cycles later, once the start handshake completes. Note that a head
-whose ``out_ready`` is low can then still hold up to two beats in the top's
-output stage, so ``BUSY`` can read 0 before the last beats are taken.
+when every partition is idle after the last tile, and ``BUSY`` clears once the
+start handshake completes. An accepted ``START`` to an idle core opens the
+first fill phase within 3 ``hclk`` cycles and 20 ``clk`` cycles, and ``BUSY``
+clears within 8 ``hclk`` cycles and 16 ``clk`` cycles after every partition is
+idle after the last tile. Note that a head whose ``out_ready`` is low can then
+still hold up to two beats in the top's output stage, so ``BUSY`` can read 0
+before the last beats are taken.
 
 For example, with ``R = 3``, ``T = 2`` and ``K = 32``, a job takes
 2 x 2,048 fill beats and 6 x 128 score beats, and every head sends
@@ -240,7 +243,10 @@ tile boundary.
 ``score_ready`` is high only in a score phase. Inside one it can fall at two
 places. Between tiles the sequencer may spend up to 12 cycles a tile on
 descriptors, credits and row-state access, and at the last beat of a tile it
-waits for the credits (see Output stalls below).
+waits for the credits (see Output stalls below). When the score engine leaves
+a gap before a tile's last beat, or before the one before it while a credit is
+missing, ``score_ready`` is high only every other cycle until that beat is
+offered.
 
 Fill link
 =========
@@ -250,7 +256,8 @@ A beat is taken at a rising ``clk`` edge at which ``fill_valid`` and
 is written into all eight partitions, at bank ``key[2:0]`` and address
 ``{key[8:3], quarter}``. ``fill_ready`` is high only in a fill phase, and only
 when every partition is idle. It falls after the 2,048th beat of the value
-tile.
+tile. When the DMA leaves a gap before that beat, ``fill_ready`` is high only
+every other cycle until it is offered.
 
 The order of the addresses is free. A value tile is expected to write every
 address once. Two beats to one address leave the later one in the bank, and an
@@ -264,8 +271,9 @@ Each head ``h`` has its own link. A beat is taken at a rising ``clk`` edge at
 which ``out_valid[h]`` and ``out_ready[h]`` are both high. Once
 ``out_valid[h]`` is high, it stays high and every field of head ``h`` stays
 stable until the beat is taken. ``out_ready[h]`` may change in any cycle and
-need not wait for ``out_valid[h]``. With ``out_ready[h]`` held high, a head
-sends one beat per cycle.
+need not wait for ``out_valid[h]``. A head sends at most one beat per cycle.
+With ``out_ready[h]`` held high, a tile's beats can still leave with gaps, for
+example after the first beat and before the reciprocal of a row.
 
 A tile gives exactly ``2K`` beats at each head, two per survivor. All beats of
 a tile leave before any beat of the next tile, and tiles leave in the order in
@@ -458,7 +466,8 @@ OKAY, so every transfer completes with zero wait states. ``hburst`` and
      - once the core domain is out of reset
      - when ``rst_n`` is asserted
    * - ``ABORTED``
-     - when ``rst_n`` resets the core while ``BUSY`` is high
+     - when ``rst_n`` resets the core while ``BUSY`` is high (a job whose end
+       handshake is under way can instead end as done; see Resets)
      - by an accepted ``START`` and by ``hresetn``
 
 Where requests meet
@@ -523,13 +532,25 @@ outside the reset synchronizers resets synchronously.
      - Assertion
      - Release
    * - ``rst_n``
-     - 16 ``clk`` cycles
-     - asynchronous, and the core flops reset at the next ``clk`` edge
+     - 16 ``clk`` cycles and 2 ``hclk`` cycles
+     - asynchronous. The links close at the next ``clk`` edge, and the other
+       core flops reset at the three edges after it. A link can still take a
+       beat at the first ``clk`` edge after ``rst_n`` falls. An output beat
+       taken then is valid, a score beat is dropped, and a fill beat may or may
+       not be written into the banks. After that edge ``score_ready``,
+       ``fill_ready`` and ``out_valid`` are low until the core is ready for a
+       job.
      - through ``sau_reset_sync``, two ``clk`` edges later inside
    * - ``hresetn``
-     - 4 ``hclk`` cycles
+     - 4 ``hclk`` cycles and 2 ``clk`` cycles
      - synchronous to ``hclk``
      - synchronous, used directly
+
+With these minimum lengths the two clocks may have any ratio and phase; timing
+is signed off at 900 MHz and 500 MHz. The fabric must see ``CORE_READY`` low
+through its two synchronizer stages, or a busy job is never aborted, and the
+core must see ``req`` low after ``hresetn``, or an old job's ``ack`` could end
+a new ``START``.
 
 .. list-table::
    :header-rows: 1
@@ -538,11 +559,12 @@ outside the reset synchronizers resets synchronously.
      - Seen at the ports
      - First access after release
    * - ``rst_n`` alone
-     - From the first ``clk`` edge in reset, ``score_ready``, ``fill_ready``
+     - After the first ``clk`` edge in reset, ``score_ready``, ``fill_ready``
        and ``out_valid`` are low and every tile, read and output beat in
        flight is dropped. ``CORE_READY`` reads 0. A busy job ends with
-       ``BUSY`` = 0 and ``ABORTED`` = 1, also when its last beat has already
-       left but the handshake has not completed.
+       ``BUSY`` = 0 and ``ABORTED`` = 1. A job that has already ended in the
+       core when ``rst_n`` comes (its end handshake under way) can end as
+       done, with ``ABORTED`` = 0, or as aborted.
      - ``score_ready`` and ``fill_ready`` stay low until a new ``START`` opens
        a fill phase. ``CORE_READY`` reads 1 again after the release.
    * - ``hresetn`` alone
@@ -559,7 +581,8 @@ outside the reset synchronizers resets synchronously.
      - The unit is idle. A ``START`` is taken once ``CORE_READY`` reads 1.
 
 While ``hresetn`` is low the slave takes no transfer, and a write whose data
-phase falls in reset is lost. While ``rst_n`` is low no link takes a beat.
+phase falls in reset is lost. After the first ``clk`` edge with ``rst_n`` low,
+no link takes a beat.
 
 Partition boundary
 ==================
@@ -626,12 +649,17 @@ the delay outside the partition, in the func mode.
      - west
 
 ``rst_n`` at a partition is the top's synchronized reset, used as a
-synchronous reset.
+synchronous reset. It is registered like every input, so the partition's reset
+acts one edge late: a fill beat at the first ``clk`` edge with ``rst_n`` low is
+still written, and inputs at the first ``clk`` edge with ``rst_n`` high are
+ignored.
 
 A tile starts with a descriptor, ``ctl_valid`` high for one cycle with the
 row and the first and last flags, at least one cycle before the tile's first
-beat. The partition then counts 128 beats of ``score_valid`` and takes four
-scores every cycle in which ``score_valid`` is high. It has no ready of its
+beat and no earlier than the cycle of the previous tile's last beat. Two tiles
+of one row may follow each other without a fill between them. The partition
+then counts 128 beats of ``score_valid`` and takes four scores every cycle in
+which ``score_valid`` is high. It has no ready of its
 own. ``sts_credit`` pulses for one cycle when the last bank read of the tile
 in the snapshot has issued, and the top adds it to that partition's credit.
 ``sts_idle`` is high when the partition holds no tile, no queued or staged

@@ -132,8 +132,9 @@ to ``exp(x / 256)``:
    mant = (f * (21504 + 44 * f) + 32768) >> 16     -- 0 to 127
    E(x) = (n < -126) ? 16'h0000 : {1'b0, 8'(n + 127), 7'(mant)}
 
-``E(0)`` is 1.0 (``0x3F80``). The relative error against ``exp`` is below
-2^-7. ``mant`` never reaches 128, so no exponent carry occurs.
+``E(0)`` is 1.0 (``0x3F80``). Where ``E(x)`` is not 0, its relative error
+against ``exp`` is at most 0.91% (below 2^-6). ``mant`` never reaches 128, so
+no exponent carry occurs.
 
 Weights and correction
 ----------------------
@@ -248,7 +249,8 @@ Tile protocol between top and partition
 
 The sequencer sends a tile descriptor (``ctl_valid`` for one cycle, with
 ``ctl_row``, ``ctl_first`` and ``ctl_last``) at least one cycle before the
-tile's first beat. The partition counts 128 beats (``score_valid``) per tile.
+tile's first beat and no earlier than the cycle of the previous tile's last
+beat. The partition counts 128 beats (``score_valid``) per tile.
 A partition has no per-beat ready: once a tile starts, the array takes four
 scores every cycle that ``score_valid`` is high.
 
@@ -303,7 +305,8 @@ bank is free.
      - top output stage, valid at the port
      -
 
-This takes 7 cycles, leaving 2 in hand.
+This takes 7 cycles, leaving 2 in hand. Inside the partition, from U1 to U6,
+the bound is 7 cycles, 5 nominally.
 
 Throughput
 ----------
@@ -385,7 +388,8 @@ transfers (``hsize = 2``) write. Writes to ``ROWS`` and ``TILES`` while
 ``CORE_READY`` is low. An accepted ``START`` sets ``BUSY`` at once, so a
 ``STATUS`` read in the next transfer returns 1, and clears ``ABORTED``.
 ``BUSY`` clears when the core reports the job done, or with ``ABORTED`` set
-when the core is reset.
+when the core is reset (see Resets for a job whose end handshake is under
+way).
 
 Start handshake
 ---------------
@@ -398,9 +402,9 @@ to hclk), each through a two-stage synchronizer:
 2. The core, idle and having seen ``req`` low since its reset, sees ``req``
    high and copies ``R`` and ``T``. If ``req`` is still high three cycles
    later it runs the job, else it drops the copy and stays idle.
-3. When the job has ended (every partition idle and every output stage empty
-   after the last tile), the core raises ``ack``, unless ``req`` fell during
-   the job.
+3. When the job has ended (every partition idle after the last tile, while
+   the top's output stages can still hold up to two beats a head), the core
+   raises ``ack``, unless ``req`` fell during the job.
 4. The fabric sees ``ack`` high, lowers ``req``. The core sees ``req`` low and
    lowers ``ack``. The fabric sees ``ack`` low and clears ``BUSY``.
 
@@ -426,17 +430,24 @@ Resets
      - Form
    * - ``rst_n``
      - ``clk``: sequencer, score and fill registers, output stages, partitions
-     - 16 ``clk`` cycles
+     - 16 ``clk`` cycles and 2 ``hclk`` cycles
      - asserted asynchronously, released through ``sau_reset_sync``
    * - ``hresetn``
      - ``hclk``: AHB slave, registers, fabric side of the handshake
-     - 4 ``hclk`` cycles
+     - 4 ``hclk`` cycles and 2 ``clk`` cycles
      - synchronous to ``hclk``, used directly
+
+With these minimum lengths the two clocks may have any ratio and phase; timing
+is signed off at 900 MHz and 500 MHz. The fabric must see ``CORE_READY`` low
+through its two synchronizer stages, or a busy job is never aborted and
+``BUSY`` stays 1, and the core must see ``req`` low after ``hresetn``, or an
+old job's ``ack`` could end a new ``START``.
 
 All flip-flops outside the reset synchronizers reset synchronously. The reset
 synchronizers are bypassed while ``test_mode`` is high. The partition's output
 register resets its flags, weight and scale, so everything that leaves a
-partition after reset is known except the half-row data.
+partition after reset is known except the half-row data and ``out_row``, which
+count only with ``out_valid``.
 
 ``rst_n`` alone
   The whole core domain returns to idle: tiles, queued reads and output beats
@@ -445,9 +456,10 @@ partition after reset is known except the half-row data.
   ready for a job. They are gated by the first register of the reset tree, so
   they close before the registers behind them enter reset. The
   fabric sees ``CORE_READY`` fall. If a job was busy, it clears ``BUSY``, sets
-  ``ABORTED`` and lowers ``req``. After release the core waits for a new
-  ``START``, having first seen ``req`` low. The minimum length lets the fabric,
-  two synchronizer stages on a 2 ns clock, see the reset.
+  ``ABORTED`` and lowers ``req``. A job that has already ended in the core
+  when ``rst_n`` comes (its end handshake under way) can end as done, with
+  ``ABORTED`` = 0, or as aborted. After release the core waits for a new
+  ``START``, having first seen ``req`` low.
 
 ``hresetn`` alone
   The registers and the fabric side of the handshake return to reset values,
@@ -999,12 +1011,14 @@ The top's ``clk`` tree is balanced to the insertion delay of each partition's
 sides of the boundary see the same mean arrival.
 
 Inside a partition the macros' clock pins are hung on the register tree about
-60 ps ahead of the flops that drive them. Every bank input needs 50 ps of hold
-at every corner, and there are 8 x 138 + 73 = 1,177 such pins a partition
-(``ce_in``, ``we_in``, ``addr_in`` and ``wd_in``).
+60 ps ahead of the flops that drive them. Every bank input needs 55 ps of hold
+at every corner (the Liberty's 50 ps with the macros' 10%), and there are
+8 x 138 + 73 = 1,177 such pins a partition (``ce_in``, ``we_in``, ``addr_in``
+and ``wd_in``).
 With the early macro clock they pass without buffers. At FF, with a driving
 flop's clock to output of about 35 ps (estimate) and B0's 10 ps of hold
-uncertainty, the slack is 60 + 35 - 50 - 10 = 35 ps before derates. The cost
+uncertainty, the slack is 60 + 35 - 55 - 10 = 30 ps before the cells' and
+nets' derates. The cost
 is on setup at SS, where a path into a bank has
 1,111 - 33 - 60 - 55 = 963 ps for its flop and logic (55 ps is the macro's
 setup with its 10% derate). The read side gains the same 60 ps.
@@ -1088,7 +1102,8 @@ Timing budgets
 
 Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF, with 5%
 derates early and late on cells and nets. The macros have typical views only
-and carry 10%. Setup uncertainty is 33 ps. Hold uncertainty is 5 ps for A0
+and carry 10% on their delay arcs and on their setup and hold checks, so both
+check requirements grow by 10%. Setup uncertainty is 33 ps. Hold uncertainty is 5 ps for A0
 and 10 ps for B0. Maximum transition on signal nets is 150 ps for A0 and
 110 ps for B0. At most 28% of cells are SLVT, with RVT first in the flow.
 
