@@ -35,3 +35,11 @@ scan-shift-top:
 untimed-nets:
 	LEVEL=sau_head openroad -exit -no_init -no_splash flow/untimed_nets.tcl
 	LEVEL=sau_top TOP_SDC=constraints/sau_top_func.sdc openroad -exit -no_init -no_splash flow/untimed_nets.tcl
+
+# Timing at the partition's macro input pins in the func mode at SS and FF, from
+# its hand-off views (a report: the sign-off's slack check is the pass or fail);
+# BANK_SDC="..." times the same views with other constraint files
+.PHONY: bank-pins
+bank-pins:
+	BANK_CORNER=SS sta -no_init -no_splash -exit flow/measure/head_bank_pins.tcl
+	BANK_CORNER=FF sta -no_init -no_splash -exit flow/measure/head_bank_pins.tcl

@@ -301,6 +301,20 @@ foreach {class direction} {into input out_of output} {
   step "paths [string map {_ " "} $class] the partitions"
 }
 
+step "macro pins"
+
+# Macro input pins
+# Every bank and row-state macro of the eight partitions, with the macros' 10%
+# on their checks. The whole-design slack above already counts these pins; this
+# section names their worst paths. The run script copies the procedure beside
+# this script.
+set bank_script [file join [file dirname [info script]] bank_pins.tcl]
+if {![file exists $bank_script]} {
+  set bank_script flow/measure/bank_pins.tcl
+}
+source $bank_script
+lassign [bank_pin_report $report] bank_setup bank_hold
+
 step done
 
 # Machine-readable summary
@@ -310,6 +324,7 @@ set summary [list FLAT mode=$mode corner=$corner trial=$trial \
 dict for {key value} $boundary {
   lappend summary $key=$value
 }
+lappend summary bank_setup=$bank_setup bank_hold=$bank_hold
 lappend summary unannotated=[llength $unannotated] partial=$partial spef_warnings=[llength $spef_warnings] \
   unclocked=$unclocked partitions=[llength $partition_names] seconds=$seconds
 note "\n== Summary ==\n[join $summary]"

@@ -33,6 +33,7 @@ trap stop INT TERM
 # An edit to the script in the middle of a run broke a session, so the sessions
 # run a copy.
 cp flow/flat/flat_timing.tcl $out/flat_timing.tcl
+cp flow/measure/bank_pins.tcl $out/bank_pins.tcl
 run() {
     local mode=$1 corner=$2 name=${1}_$2
     FLAT_MODE=$mode FLAT_CORNER=$corner timeout "$limit" \

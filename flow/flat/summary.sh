@@ -12,7 +12,9 @@ modes=(func shift)
 sections=("Slack summary (ns)" "Worst setup paths" "Worst hold paths" "Parasitic annotation"
           "Unclocked registers" "Partition input pins" "Worst setup paths into the partitions"
           "Worst hold paths into the partitions" "Partition output pins"
-          "Worst setup paths out of the partitions" "Worst hold paths out of the partitions" "Summary")
+          "Worst setup paths out of the partitions" "Worst hold paths out of the partitions"
+          "Macro input pins" "Worst setup path into a macro input pin" "Worst hold path into a macro input pin"
+          "Summary")
 slacks=(setup_ws setup_tns hold_ws hold_tns setup_into hold_into setup_out_of hold_out_of)
 counts=(unannotated partial spef_warnings unclocked partitions seconds)
 number='^-?[0-9]+(\.[0-9]+)?$'
