@@ -362,7 +362,9 @@ The deck runs on a drawn sample of 10 um windows (46 of the partition's 230,
 432 of the top's 2,158). As a review of other windows, ``signoff run --only
 drc --seed N`` drew another 46 on each partition in the same build, 27 Dec
 07:49 - 07:59: ``drc`` passed on ``sau_head`` (seed 2, 3 of 3 items) and on
-``sau_head_b0`` (seed 3, 3 of 3 items). Such a run is partial and no
+``sau_head_b0`` (seed 3, 3 of 3 items), and 432 other windows on the A0 top,
+27 Dec 07:49 - 08:40: ``drc`` passed on ``sau_top`` (seed 2, 3 of 3 items,
+3,062 s). Such a run is partial and no
 sign-off; it is recorded here as a wider look at the layout, and the windows
 that no draw took were not run.
 
