@@ -71,14 +71,26 @@ estimate_new_nets [dict values $new_nets]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Setup after the new buffers
+# Setup after the new buffers, by sizing
+# A delay cell that the tree stage's hold repair put on a path, timed on
+# placement parasitics, can cost more setup than the routed path has (r1: an
+# HB4xp67 of 96 ps at SS behind out_ready, into output registers clocked late,
+# left setup at -52.1 ps after the threshold swap). Sizing alone, with the delay
+# cells allowed, exchanges such a cell for a smaller one; it adds no net, and
+# the hold repair below restores hold with setup as its limit. Tried on r1's
+# swapped database: 2 cells resized, setup -52.1 to +9.1 ps.
+set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use $delay_cells
+repair_timing -setup -setup_margin 5 -sequence "sizedown,sizeup,swap" -max_passes 50
+set_dont_use $delay_cells
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 source flow/vt_swap.tcl
 swap_thresholds slow 15 12
 report_worst_slack -max -digits 1
 
 # Hold at SS and FF
 # The 5 ps margin covers B0's 10 ps hold uncertainty.
-set delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 2 -verbose
 set_dont_use $delay_cells
