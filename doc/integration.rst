@@ -18,11 +18,18 @@ hold margin and transition limit (section Revision B0 below).
 Status
 ======
 
-Release 1.0: both revisions pass ``signoff run`` at both levels, and every
-project check passes, in one whole ``make signoff`` from a clean checkout at
-commit 62395d2 (run record *make signoff from a clean checkout*, section *The
-run on the present scripts*). Every figure in these notes names the run it
-comes from, and the runs differ as follows.
+The constraints now give the two SRAM macros their 10% on their setup and
+hold checks as well as on their delays (run record *Macro checks with their
+10% margin*). Neither revision has been signed off under them yet; every
+figure in these notes was timed with the 10% on the macros' delays only, which
+held their checks to the Liberty's 50 ps.
+
+Release 1.0, under those earlier constraints: both revisions pass ``signoff
+run`` at both levels, and every project check passes, in one whole ``make
+signoff`` from a clean checkout at commit 62395d2 (run record *make signoff
+from a clean checkout*, section *The run on the present scripts*). Every
+figure in these notes names the run it comes from, and the runs differ as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -42,6 +49,11 @@ comes from, and the runs differ as follows.
      - The whole target in a clean checkout. It rebuilt h12, t14, B0 on h12
        and B0 on t14 byte for byte but for date stamps in SPEF and GDS, and
        its four sign-off runs recorded their figures to the last digit.
+     - same as above
+   * - r1
+     - The whole ``make signoff`` under the present constraints, from an
+       empty build folder; not signed off (run record *Macro checks with
+       their 10% margin*).
      - same as above
    * - h7, t8
      - The whole ``make signoff`` before the fixed outlines. Both levels
@@ -585,8 +597,10 @@ shift simulations and the untimed-net check pass on that pair. Flat timing
 leaves +1.4 ps of setup in function mode at SS, the least margin anywhere in
 the design. Revision B0 passes ``signoff run`` at both levels (above). One
 whole ``make signoff`` from a clean checkout at commit 62395d2 gave the same
-four passes and every project check passed. No item of the requirements is
-missed; the list of pending items is empty.
+four passes and every project check passed. All of this was timed without
+the macros' 10% on their setup and hold checks; under the present
+constraints, which carry it, neither revision is signed off yet, and that is
+the one open item. The list of pending items is empty.
 
 .. list-table::
    :header-rows: 1

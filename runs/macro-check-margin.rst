@@ -1,0 +1,106 @@
+==================================
+Macro checks with their 10% margin
+==================================
+
+The value banks and the row-state macro have typical views only, and the
+specification (sections Timing budgets, and Clocks and modes) gives them 10%
+on their timing: a bank input's budget of 963 ps counts the macro's setup as
+55 ps, and B0's bank-pin hold estimate counts its hold requirement in the same
+way. Up to commit cb0dc7d the constraints of both levels and both modes set
+that 10% with ``set_timing_derate -cell_delay`` alone. That derates the
+macros' delay arcs (clock to ``rd_out``) and leaves their check arcs, so every
+setup and hold check at ``ce_in``, ``we_in``, ``addr_in`` and ``wd_in`` of the
+eight banks and at the row-state macro's inputs was timed against the
+Liberty's 50 ps. Every figure of h12, t14, B0 on h12 and B0 on t14, and of the
+clean ``make signoff`` at 62395d2, was timed so.
+
+The constraints
+===============
+
+Commit efda10e adds to ``constraints/sau_head_func.sdc``,
+``sau_head_shift.sdc``, ``sau_top_func.sdc`` and ``sau_top_shift.sdc``::
+
+   set_timing_derate -early -cell_check 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+   set_timing_derate -late -cell_check 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_128x64}]
+
+OpenSTA takes a hold check with the early factor, so the early factor is
+1.10 as well: with 0.90 the hold requirement would shrink by 10%. A small
+OpenSTA session (``sta``, the kit's ``fakeram_256x128`` Liberty, a 1,111 ps
+clock, an input port into ``we_in`` with 500 ps of input delay, 0 for hold)
+gave:
+
+.. code-block:: text
+
+   derates on the macro                        setup slack    hold slack
+   the two -cell_delay lines only              561.0 ps       -50.0 ps
+   plus -cell_check 1.10 early and late        556.0 ps       -55.0 ps
+
+B0's margins, the hand-off SDC views (each a copy of the mode's constraint
+files) and flat timing (which reads the top's constraints on the flat
+netlist) take the lines from these files. The partition's Liberty views are
+written without derates, as before, and the top derates them itself.
+
+Flat timing now reports the macro input pins in a section of their own (worst
+setup and hold path, pins with negative slack, pins without a check), which
+its summary requires, and ``make bank-pins`` reports the same for one
+partition from its views.
+
+Run r1: the whole flow again
+============================
+
+The build folder of the earlier runs was not on this machine, so the routed
+databases of h12 and t14 could not be timed again at once. ``make signoff``
+was started from an empty build folder in a fresh clone of efda10e
+(28 Dec 00:11, openroad at 8 threads for the partition), and beside it, at a
+lower priority, the A0 partition's flow on cb0dc7d, whose scripts rebuild h12
+(named h12-again below), to time h12 with and without the margin.
+
+Synthesis is the same in both (the netlists differ only in source paths).
+Timing-driven global placement reads the macros' check arcs, so from there on
+the two layouts differ, a little at first:
+
+.. code-block:: text
+
+                                  r1 (margin on the checks)      h12-again (h12's scripts)
+   global placement, final        4,163 overflow gcells           4,164
+   tree and repair                setup -2.0 ps, hold +16.1 ps    setup -3.9 ps, hold +19.2 ps
+   global route and repair        setup -143.4 ps, TNS -13.9 ns   setup -63.4 ps, TNS -8.8 ns
+                                  hold -13.9 ps                   hold +19.3 ps
+   detailed route                 2 h 21 min, 1 violation left    0 violations
+   extracted, then swap to LVT    setup -146.5 to -52.1 ps,       setup -51.7 to +8.2 ps,
+                                  hold -7.7 ps, 1,237 cells       hold -1.0 ps, 1,068 cells
+
+The worst setup paths of r1 at global route ran from ``u_gather/land_bank[5]``
+through a net that the router had detoured (``u_gather/_2523_``, 58.9 fF,
+490.8 ps of transition at SS), which the routed repair stage's transition
+repair takes up, and from ``out_ready`` into the output assembly's
+``out_data`` registers. After the swap the latter were left, 40 endpoints
+down to -52.1 ps:
+
+.. code-block:: text
+
+   out_ready (in)                             934.3   400.0 ps after the mean register's clock
+   u_out_assembly/hold16799/Y  BUFx2          1000.8
+   u_out_assembly/_2839_/Y     NOR2x2         1018.2
+   u_out_assembly/hold19143/Y  HB4xp67        1113.9   95.7 ps of delay cell
+   ... 12 cells ...
+   u_out_assembly/out_data[243]$_DFF_P_/D     1568.9   required 1516.8, slack -52.1 ps
+
+The two delay cells were put there by the tree stage's hold repair, on
+placement parasitics. At FF the output registers behind ``out_ready`` are
+clocked about 90 ps after the mean register (``wait_count[0]`` at 339.0 ps,
+the mean register at 248.3 ps), so ``out_ready``, whose minimum input delay
+is 0 from that mean, needs delay to hold there; the routed path still has
+28.4 ps of hold through the HB4xp67. A cell's threshold can't buy that back,
+and the delay cells are closed to every repair but hold repair.
+
+The change (commit ea3f9c7): the routed repair stage sizes for setup before
+its threshold swap, with the delay cells allowed (``repair_timing -setup
+-setup_margin 5 -sequence "sizedown,sizeup,swap"``), and its hold repair
+then restores hold with setup as the limit. The same sizing, tried on r1's
+swapped database with its extraction: 2 cells resized (1 down, 1 up), setup
+-52.1 to +9.1 ps, hold at ``u_out_assembly/wait_count[0]`` +4.2 ps; the one
+hold failure left, -7.7 ps at a scan input of ``u_softmax/g_buffer[18]``,
+was there before and is the hold repair's to clear. r1's make was stopped in
+the routed repair stage and resumed on ea3f9c7 from that stage, every earlier
+stage being up to date by content.

@@ -14,6 +14,15 @@ integration notes. The run records are in `runs/`.
 
 ## Status
 
+The constraints now carry the 10% of the two SRAM macros on their setup and hold checks as well as on their delays
+(commit efda10e; run record *Macro checks with their 10% margin*). Release 1.0 and every figure below were timed
+with the 10% on the macros' delays only, so that their setup and hold checks at the 1,177 bank and row-state pins of a
+partition were held to the Liberty's 50 ps, not the 55 ps that the specification budgets. **Neither revision is signed
+off under the present constraints.** A whole `make signoff` under them (run r1, from an empty build folder) was started on
+28 December and had not reached its first sign-off run when this was written (see Open below).
+
+The rest of this section is true of release 1.0 (commit cb0dc7d and the constraints before efda10e).
+
 Release 1.0. Both revisions are signed off at both levels from one whole `make signoff` in a clean checkout, at commit
 62395d2 (started in a fresh clone with an empty build folder, resumed across working sessions; every stage is stamped
 by the content of its inputs, so the build is what that commit's scripts make; the commits after it change documents and
@@ -48,7 +57,8 @@ simulation on the netlists (2,495 checks, 0 unknown), SLVT 0% at both levels and
 cell area.
 
 A0's partition figures come from run h12 (scripts of commit 17c8bbb), the top's from t14 (the same scripts, on h12's
-views); B0's from the runs above. The table gives, for each target, the newest measured figure and its run.
+views); B0's from the runs above. The table gives, for each target, the newest measured figure and its run. Every
+timing figure in it was measured without the 10% on the macros' checks.
 
 | Target | Limit | A0, measured | Run | B0 (110 ps transition, 10 ps hold uncertainty) |
 |---|---|---|---|---|
@@ -100,7 +110,13 @@ hold-buffer and SLVT shares, flat timing, the IR sum, the scan shift simulations
 One whole `make signoff` from a clean checkout at commit 62395d2 rebuilt all four of these and ended with SIGNOFF PASS
 for all four and every project check passed.
 
-Open: nothing of the requirements. `signoff/pending` is empty. Weaknesses that stay, with their figures: flat timing
+Open: the sign-off of both revisions at both levels under the present constraints, with the macros' 10% on their
+setup and hold checks. Run r1 rebuilds everything under them. Its partition came out of the detailed route and the
+threshold swap at setup -52.1 ps, on `out_ready` paths through a hold delay cell that the tree stage had placed; the
+routed repair stage now sizes for setup with the delay cells allowed (commit ea3f9c7), which took that stage to setup
++17.4 ps before its hold repair and route (run record *Macro checks with their 10% margin*). The figures of this README,
+release 1.0's, stand until r1 or a run after it signs off. `signoff/pending` is empty, since no sign-off has been
+run under the present constraints. Weaknesses that stay, with their figures: flat timing
 of A0 leaves +1.4 ps of setup in function mode at SS, the least margin in the design; the functional bench leaves three
 mutants alive, in logic that this top never drives into a state where they act (run record *Bench, mutants and the
 project's own checks*); the sign-off runs the deck on a drawn sample of windows (46 of the partition's 230, 432 of the top's 2,158), not on the whole die; and one
@@ -125,6 +141,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD with 
 | `make reset-xcheck`, `scan-shift`, `scan-shift-top`, `measure` | the four-state reset simulation, the scan shift simulations of the partition and of every top chain, and the SLVT, hold-buffer and channel measurements |
 | `make flat-timing`, `ir-sum` | flat timing of the top with its eight partitions at every corner and mode, and the two levels' static drops added |
 | `make untimed-nets` | the nets that the flow's timer leaves without a transition, on each level's final database |
+| `make bank-pins` | a report of the partition's macro input pins (worst setup and hold path, failing and unchecked pins) from its views at SS and FF; `BANK_SDC` names other constraint files |
 | `make b0-head`, `b0-top`, `b0-worklist`, `b0-checks`, `b0-test-checks`, `b0-project-checks`, `b0-signoff` | revision B0 from A0's routed databases: the ECO, route, last-violation and final stages with the hand-off views of both levels, the work list on A0, the B0 checks and their failing cases, B0's flat timing, IR sum, scan shift, netlist reset simulation and measurements, and B0's sign-off |
 | `make signoff` | A0 at both levels to GDS, then B0 from A0's routed databases, with `signoff run` on all four and every project check: A0's top and B0's partition build side by side; B0's top builds beside the sign-off runs of A0's partition, A0's top and B0's partition; B0's top is signed off beside A0's and then B0's project checks. It fails at the end if any run or check failed |
 
