@@ -518,3 +518,14 @@ routing.
      - 6,543.7 (sau_head_b0), 4,622 (sau_top_b0)
      - 0.46% and 0.80% added or moved, clock trees unchanged; hold buffers 4.96%; flat timing setup +8.6 ps, hold +3.3 ps
      - make signoff from a clean checkout
+   * - r1
+     - sau_head, revision A0, constraints with the macros' 10% on their checks
+     - routed repair stage (running when the session ended); ``make signoff`` from an empty build folder, resumed on ea3f9c7 at that stage
+     - -52.1 after the detailed route and swap, +17.4 after sizing and swap in the repair stage (flow's extraction, before its hold repair and route)
+     - -802.4 after the swap
+     - -7.7 after the swap
+     - 0 (global route)
+     - 1 router violation after the detailed route
+     - not reported
+     -
+     - Macro checks with their 10% margin

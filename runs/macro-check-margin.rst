@@ -104,3 +104,31 @@ hold failure left, -7.7 ps at a scan input of ``u_softmax/g_buffer[18]``,
 was there before and is the hold repair's to clear. r1's make was stopped in
 the routed repair stage and resumed on ea3f9c7 from that stage, every earlier
 stage being up to date by content.
+
+On ea3f9c7 the routed repair stage of r1 gave:
+
+.. code-block:: text
+
+   start              setup -52.1 ps, hold -7.7 ps, TNS -802.4 ps (the swap's extraction)
+   transitions        97 cells added
+   setup by sizing    40 endpoints failing; 2 cells resized (1 down, 1 up): setup +9.1 ps
+   threshold swap     1 cell to LVT: setup +17.4 ps
+   hold repair        2 endpoints, 2 delay cells
+   route              23,147 violations after the first pass, 675 after the fourth
+
+The stage's route was still running when the working session ended, so r1
+has no routed repair result, last-violation stage, views or sign-off yet.
+h12-again had reached the same stage (setup +8.9 ps after its swap). The
+session's end stops both runs; they resume from their last finished stage.
+
+State
+=====
+
+Neither revision is signed off under the present constraints. What is left:
+r1's partition through its routed repair and last-violation stages, final and
+views, its ``signoff run``; the top on those views; B0's ECO stages on both;
+the four sign-off runs, flat timing and the other project checks, with
+``runs/signoff.csv`` recorded anew. h12-again, timed under both sets of
+constraints once its views exist, gives the bank-pin paths of the released
+partition before and after the margin (``make bank-pins`` with
+``BANK_SDC``).
