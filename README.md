@@ -25,8 +25,8 @@ The rest of this section is true of release 1.0 (commit cb0dc7d and the constrai
 
 Release 1.0. Both revisions are signed off at both levels from one whole `make signoff` in a clean checkout, at commit
 62395d2 (started in a fresh clone with an empty build folder, resumed across working sessions; every stage is stamped
-by the content of its inputs, so the build is what that commit's scripts make; the commits after it change documents and
-run records only). It ended "make signoff: every sign-off
+by the content of its inputs, so the build is what that commit's scripts make; the commits after it up to cb0dc7d change
+documents and run records only). It ended "make signoff: every sign-off
 run and project check passed": SIGNOFF PASS for `sau_head`, `sau_top`, `sau_head_b0` and `sau_top_b0`, and every
 project check of both revisions passed (run record *make signoff from a clean checkout*, section *The run on the
 present scripts*). The layouts, netlists and views that it built are those of the stage-by-stage runs h12, t14, B0 on
