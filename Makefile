@@ -256,7 +256,7 @@ signoff-runs:
 signoff-top-b0-run:
 	signoff run signoff/sau_top_b0.toml -j 6 --record || echo "signoff run sau_top_b0" >> $(SIGNOFF_FAILED)
 signoff-checks:
-	$(MAKE) -j1 -k measure flat-timing ir-sum scan-shift scan-shift-top reset-xcheck untimed-nets \
+	$(MAKE) -j1 -k measure flat-timing test-flat-summary bank-pins test-bank-pins ir-sum scan-shift scan-shift-top reset-xcheck untimed-nets \
 	  || echo "A0 project checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) -j1 -k b0-checks b0-test-checks b0-project-checks || echo "B0 checks" >> $(SIGNOFF_FAILED)
 

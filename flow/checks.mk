@@ -43,3 +43,22 @@ untimed-nets:
 bank-pins:
 	BANK_CORNER=SS sta -no_init -no_splash -exit flow/measure/head_bank_pins.tcl
 	BANK_CORNER=FF sta -no_init -no_splash -exit flow/measure/head_bank_pins.tcl
+
+# The macro pin report must stop when no macro pin has a check (constraints
+# without a clock), and the flat timing table must fail a report that lacks the
+# macro pin section (func SS's report, the section cut out)
+.PHONY: test-bank-pins test-flat-summary
+test-bank-pins:
+	mkdir -p build/tests
+	if BANK_CORNER=SS BANK_SDC=tests/cases/bank_pins_no_clock.sdc BANK_OUT=build/tests/bank_pins_no_clock.rpt \
+	  sta -no_init -no_splash -exit flow/measure/head_bank_pins.tcl > build/tests/bank_pins_no_clock.log 2>&1; then \
+	  echo "bank pin report passed constraints without a clock"; exit 1; fi
+	grep "no macro input pin has a setup check" build/tests/bank_pins_no_clock.log
+test-flat-summary:
+	rm -rf build/tests/flat_no_macro && mkdir -p build/tests/flat_no_macro
+	cp build/flat/*.rpt build/flat/*.status build/flat/*.log build/tests/flat_no_macro/
+	sed -i '/^== Macro input pins ==$$/,/^== Worst setup path into a macro input pin ==$$/{/^== Worst setup path/!d}' \
+	  build/tests/flat_no_macro/func_SS.rpt
+	if FLAT_OUT=build/tests/flat_no_macro flow/flat/summary.sh > build/tests/flat_no_macro.log 2>&1; then \
+	  echo "flat timing table passed a report without the macro pin section"; exit 1; fi
+	grep "^func_SS .*FAIL: no section 'Macro input pins'" build/tests/flat_no_macro.log

@@ -16,7 +16,7 @@ proc bank_pin_note {file text} {
 }
 
 proc bank_pin_slack {time} {
-  if {$time eq "INF" || $time eq "-INF" || abs($time) > 1e20} {
+  if {![string is double -strict $time] || abs($time) > 1e20} {
     return none
   }
   return [format %.4f [expr {$time / 1000.0}]]
@@ -48,7 +48,7 @@ proc bank_pin_report {file} {
     set untimed 0
     foreach pin $pins {
       set slack [get_property $pin [expr {$kind eq "setup" ? "slack_max" : "slack_min"}]]
-      if {$slack eq "INF" || abs($slack) > 1e20} {
+      if {![string is double -strict $slack] || abs($slack) > 1e20} {
         incr untimed
         continue
       }
@@ -78,7 +78,7 @@ proc bank_pin_report {file} {
   set listed 0
   foreach pin $pins {
     set slack [get_property $pin slack_max]
-    if {($slack eq "INF" || abs($slack) > 1e20) && [incr listed] <= 10} {
+    if {(![string is double -strict $slack] || abs($slack) > 1e20) && [incr listed] <= 10} {
       bank_pin_note $file "  without a setup check: [get_full_name $pin]"
     }
   }
