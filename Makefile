@@ -19,7 +19,7 @@ HEAD_BACK = flow/asap7_corners.tcl flow/asap7_settings.tcl constraints/sau_head_
 HEAD_VIEWS = $(HEAD)/views
 
 .PHONY: all synth-head floorplan-head pins-head pdn-head scan-head place-head report-head check-head test-check-head clean-head
-.PHONY: scan-enable-head cts-head route-head eco-head hold-head fix-head final-head views-head
+.PHONY: scan-enable-head cts-head route-head eco-head hold-head fix-head swap-head final-head views-head
 all: report-head
 
 FORCE:
@@ -58,6 +58,8 @@ $(HEAD_STAMPS)/hold.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_head/route_hold.tcl flow/vt_swap.tcl flow/slew_repair.tcl $(HEAD_BACK)
 $(HEAD_STAMPS)/fix.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_head/route_fix.tcl flow/slew_repair.tcl $(HEAD_BACK)
+$(HEAD_STAMPS)/swap.hash: FORCE
+	@flow/stamp.sh $@ flow/sau_head/route_swap.tcl flow/slew_repair.tcl $(HEAD_BACK)
 $(HEAD_STAMPS)/final.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_head/final.tcl flow/sau_head/macro_edge_vias.tcl $(HEAD_BACK) constraints/sau_head_shift.sdc
 $(HEAD_STAMPS)/views.hash: FORCE
@@ -147,8 +149,15 @@ $(HEAD)/5_fix.odb: $(HEAD)/5_hold.odb $(HEAD_STAMPS)/fix.hash
 
 fix-head: $(HEAD)/5_fix.odb
 
+# Setup and transitions left by the last-violation stage's route, by threshold
+# swap on its wires (no placement or routing change)
+$(HEAD)/5_swap.odb: $(HEAD)/5_fix.odb $(HEAD_STAMPS)/swap.hash
+	$(OPENROAD) flow/sau_head/route_swap.tcl > $(HEAD)/logs/5_swap.log 2>&1 || (tail -20 $(HEAD)/logs/5_swap.log; exit 1)
+
+swap-head: $(HEAD)/5_swap.odb
+
 # Fill, final database, abstract, netlist and parasitics
-$(HEAD)/6_final.odb: $(HEAD)/5_fix.odb $(HEAD_STAMPS)/final.hash
+$(HEAD)/6_final.odb: $(HEAD)/5_swap.odb $(HEAD_STAMPS)/final.hash
 	$(OPENROAD) flow/sau_head/final.tcl > $(HEAD)/logs/6_final.log 2>&1
 
 # GDS

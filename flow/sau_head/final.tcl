@@ -2,7 +2,7 @@
 
 set corners {slow fast typical}
 source flow/asap7_corners.tcl
-read_db build/sau_head/5_fix.odb
+read_db build/sau_head/5_swap.odb
 source flow/asap7_settings.tcl
 
 # Supply vias at the macros' pin edges
