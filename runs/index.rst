@@ -520,12 +520,12 @@ routing.
      - make signoff from a clean checkout
    * - r1
      - sau_head, revision A0, constraints with the macros' 10% on their checks
-     - routed repair stage (running when the session ended); ``make signoff`` from an empty build folder, resumed on ea3f9c7 at that stage
-     - -52.1 after the detailed route and swap, +17.4 after sizing and swap in the repair stage (flow's extraction, before its hold repair and route)
+     - last-violation stage (running); ``make signoff`` from an empty build folder, resumed on ea3f9c7 at the routed repair stage and on 2d8a9f2 at the last-violation stage
+     - -52.1 after the detailed route and swap, +17.4 after sizing and swap in the repair stage, -1.7 after its route (a new session on its extraction; the stage's own session read -18.3)
      - -802.4 after the swap
-     - -7.7 after the swap
+     - -7.2 after the routed repair stage
      - 0 (global route)
-     - 1 router violation after the detailed route
+     - 29 router violations after the routed repair stage's route
      - not reported
      -
      - Macro checks with their 10% margin

@@ -116,19 +116,95 @@ On ea3f9c7 the routed repair stage of r1 gave:
    hold repair        2 endpoints, 2 delay cells
    route              23,147 violations after the first pass, 675 after the fourth
 
-The stage's route was still running when the working session ended, so r1
-has no routed repair result, last-violation stage, views or sign-off yet.
-h12-again had reached the same stage (setup +8.9 ps after its swap). The
-session's end stops both runs; they resume from their last finished stage.
+The stage's route, twelve passes as in the first detailed route, took
+3 h 31 min (06:14 to 09:45) and left 29 violations (metal spacing, end of line
+and cut spacing beside the clock nets of ``u_softmax``'s buffer, one at
+``bank_rdata[35]``, and one short to VDD). Its own timing on a new
+extraction, in the same session:
+
+.. code-block:: text
+
+   after the route    setup -18.3 ps, hold -7.2 ps (the stage's extraction)
+   transitions        pins over the stage's 130 ps, worst route_long_buffer19439/A
+                      at 305 ps and hold18917/Y (HB4xp67, on a scan input) at 211.8 ps
+
+A new session on the stage's database, its SPEF and the flow's constraints
+reads setup -1.7 ps (``u_softmax/current_reference_sum[24]``, a path from the
+head slot) and the same hold of -7.2 ps. The two readings of setup were not
+reconciled: in the new session 284 drivers have no parasitics, and those are
+the clock tree's dummy loads and unconnected outputs, which don't explain
+16.6 ps. The last-violation stage starts from a new session, as the second
+reading does.
+
+Threshold swap after the last-violation stage
+=============================================
+
+The last-violation stage mends the router's markers, transitions and hold
+and routes again, but leaves setup where it finds it. Commit 2d8a9f2 adds a
+stage after it (``make swap-head``, ``flow/sau_head/route_swap.tcl``) on that
+stage's wires and extraction, under the flow's constraints with a 140 ps
+transition limit: an RVT cell on a path with less than 5 ps of setup, or the
+driver of a net over 140 ps, goes to LVT where every path through it keeps
+15 ps of hold. Clock nets and SLVT are left alone; the final stage reads the
+stage's database. A swap keeps the cell's footprint and pins, so no wire
+changes. Tried on r1's routed repair database with its extraction (the same
+state one stage earlier, before any last-violation repair):
+
+.. code-block:: text
+
+   before     setup -1.7 ps, hold -7.2 ps
+   swap       64 cells to LVT
+   after      setup +7.3 ps, hold -7.2 ps; 21 pins still over 140 ps
+
+The threshold alone does not cure the long wires: their drivers are the
+last-violation stage's to size.
+
+r1's last-violation stage began on 2d8a9f2 from a new session on the routed
+repair database: setup -1.7 ps, hold -7.2 ps; 11 drivers sized up (BUFx6f to
+BUFx24 and the like) for transitions, 3 hold buffers (hold +4.5 ps), 16 cells
+added, 9 resized, 48 nets rerouted; its route then began again.
+
+Macro input pins before and after the margin
+============================================
+
+``make bank-pins`` (the partition's views, one corner a session, the func
+constraints named by ``BANK_SDC``) on h12-again's views, under the func
+constraints of cb0dc7d (the check arcs at the Liberty's values) and of the
+present commit:
+
+.. code-block:: text
+
+   h12-again views               setup at SS          hold at FF
+   constraints of cb0dc7d        +189.1 ps            +8.9 ps
+   present constraints           +184.1 ps            +3.9 ps
+   pins with negative slack      0 of 1,177 in both   0 of 1,177 in both
+
+The worst setup path runs from ``u_gather/idle`` into bank 1, the worst hold
+path from ``u_gather/g_queue[1].u_queue/head_data[2]`` into bank 1's
+``addr_in[4]``, where the library hold time reads 55.00 ps under the present
+constraints. 17 pins have no check in either: ``wd_in[47]`` to ``wd_in[63]``
+of the row-state macro, which the RTL ties to zero (the word's top 17 bits). At SS hold is
++88.4 and +83.4 ps, at FF setup +586.7 and +581.7 ps. h12 itself is not on
+this machine; h12-again is its scripts on the same synthesis, and was not
+compared with it file by file.
+
+The same report in a session on r1's routed repair database (its SPEF, both
+corners loaded in one session, so a preliminary reading): setup +185.2 and
++180.2 ps, hold +29.3 and +24.3 ps, again no pin negative.
+
+``make test-bank-pins`` on h12-again's views stopped the report as it must,
+with constraints that define no clock ("no macro input pin has a setup
+check"). ``make test-flat-summary`` was seen to fail a synthetic report set
+without the macro pin section (``func_SS FAIL: no section 'Macro input
+pins'``); it runs on real flat reports once a top is built under the present
+constraints.
 
 State
 =====
 
-Neither revision is signed off under the present constraints. What is left:
-r1's partition through its routed repair and last-violation stages, final and
+Neither revision is signed off under the present constraints. No bank or
+row-state pin of the h12 layout's scripts fails with the margin. What is
+left: r1's partition through its last-violation, swap and final stages and
 views, its ``signoff run``; the top on those views; B0's ECO stages on both;
 the four sign-off runs, flat timing and the other project checks, with
-``runs/signoff.csv`` recorded anew. h12-again, timed under both sets of
-constraints once its views exist, gives the bank-pin paths of the released
-partition before and after the margin (``make bank-pins`` with
-``BANK_SDC``).
+``runs/signoff.csv`` recorded anew.

@@ -113,9 +113,12 @@ for all four and every project check passed.
 Open: the sign-off of both revisions at both levels under the present constraints, with the macros' 10% on their
 setup and hold checks. Run r1 rebuilds everything under them. Its partition came out of the detailed route and the
 threshold swap at setup -52.1 ps, on `out_ready` paths through a hold delay cell that the tree stage had placed; the
-routed repair stage now sizes for setup with the delay cells allowed (commit ea3f9c7), which took that stage to setup
-+17.4 ps before its hold repair and route (run record *Macro checks with their 10% margin*). The figures of this README,
-release 1.0's, stand until r1 or a run after it signs off. `signoff/pending` is empty, since no sign-off has been
+routed repair stage now sizes for setup with the delay cells allowed (commit ea3f9c7), and after its route a new
+session read setup -1.7 ps and hold -7.2 ps; a threshold-swap stage after the last-violation stage (commit 2d8a9f2,
+`make swap-head`) took that state to +7.3 ps in a trial. r1 is in its last-violation stage. On h12's scripts (rebuilt as h12-again) the
+margin takes 5 ps from the worst bank-pin slacks of the partition views and leaves no pin failing (setup +184.1 ps at SS, hold +3.9 ps at FF;
+run record *Macro checks with their 10% margin*). The figures of this README, release 1.0's, stand until r1 or a run
+after it signs off. `signoff/pending` is empty, since no sign-off has been
 run under the present constraints. Weaknesses that stay, with their figures: flat timing
 of A0 leaves +1.4 ps of setup in function mode at SS, the least margin in the design; the functional bench leaves three
 mutants alive, in logic that this top never drives into a state where they act (run record *Bench, mutants and the
