@@ -129,12 +129,14 @@ extraction, in the same session:
                       at 305 ps and hold18917/Y (HB4xp67, on a scan input) at 211.8 ps
 
 A new session on the stage's database, its SPEF and the flow's constraints
-reads setup -1.7 ps (``u_softmax/current_reference_sum[24]``, a path from the
-head slot) and the same hold of -7.2 ps. The two readings of setup were not
-reconciled: in the new session 284 drivers have no parasitics, and those are
-the clock tree's dummy loads and unconnected outputs, which don't explain
-16.6 ps. The last-violation stage starts from a new session, as the second
-reading does.
+reads setup -1.7 ps (``u_softmax/current_reference_sum[24]``, a path from
+``u_softmax/head_slot``) and the same hold of -7.2 ps. A new session that
+reads the stage's database and extracts it again, as the stage does, reads
+-1.7 ps too, so the stage's -18.3 ps comes from the state of its own session
+(which had timed the nets on the previous stage's extraction and the
+repairs' own estimates before the route),
+not from its database or its extraction; which nets kept the old values was
+not traced. The last-violation and swap stages each start from a new session.
 
 Threshold swap after the last-violation stage
 =============================================
