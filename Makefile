@@ -57,7 +57,7 @@ $(HEAD_STAMPS)/eco.hash: FORCE
 $(HEAD_STAMPS)/hold.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_head/route_hold.tcl flow/vt_swap.tcl flow/slew_repair.tcl $(HEAD_BACK)
 $(HEAD_STAMPS)/fix.hash: FORCE
-	@flow/stamp.sh $@ flow/sau_head/route_fix.tcl flow/slew_repair.tcl $(HEAD_BACK)
+	@flow/stamp.sh $@ flow/sau_head/route_fix.tcl flow/route_markers.tcl flow/port_balance.tcl flow/port_tree.tcl flow/slew_repair.tcl $(HEAD_BACK)
 $(HEAD_STAMPS)/swap.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_head/route_swap.tcl flow/slew_repair.tcl $(HEAD_BACK)
 $(HEAD_STAMPS)/final.hash: FORCE
@@ -265,7 +265,7 @@ signoff-runs:
 signoff-top-b0-run:
 	signoff run signoff/sau_top_b0.toml -j 6 --record || echo "signoff run sau_top_b0" >> $(SIGNOFF_FAILED)
 signoff-checks:
-	$(MAKE) -j1 -k measure flat-timing test-flat-summary bank-pins test-bank-pins ir-sum scan-shift scan-shift-top reset-xcheck untimed-nets \
+	$(MAKE) -j1 -k measure flat-timing test-flat-summary bank-pins test-bank-pins test-route-markers ir-sum scan-shift scan-shift-top reset-xcheck untimed-nets \
 	  || echo "A0 project checks" >> $(SIGNOFF_FAILED)
 	$(MAKE) -j1 -k b0-checks b0-test-checks b0-project-checks || echo "B0 checks" >> $(SIGNOFF_FAILED)
 

@@ -47,7 +47,7 @@ bank-pins:
 # The macro pin report must stop when no macro pin has a check (constraints
 # without a clock), and the flat timing table must fail a report that lacks the
 # macro pin section (func SS's report, the section cut out)
-.PHONY: test-bank-pins test-flat-summary
+.PHONY: test-bank-pins test-flat-summary test-route-markers
 test-bank-pins:
 	mkdir -p build/tests
 	if BANK_CORNER=SS BANK_SDC=tests/cases/bank_pins_no_clock.sdc BANK_OUT=build/tests/bank_pins_no_clock.rpt \
@@ -62,3 +62,16 @@ test-flat-summary:
 	if FLAT_OUT=build/tests/flat_no_macro flow/flat/summary.sh > build/tests/flat_no_macro.log 2>&1; then \
 	  echo "flat timing table passed a report without the macro pin section"; exit 1; fi
 	grep "^func_SS .*FAIL: no section 'Macro input pins'" build/tests/flat_no_macro.log
+
+# The last-violation stage's marker guard must stop on a report with markers
+# and on a missing report, and pass an empty one
+test-route-markers:
+	mkdir -p build/tests
+	if tclsh flow/route_markers.tcl tests/cases/route_markers_two.rpt > build/tests/route_markers_two.log 2>&1; then \
+	  echo "marker guard passed a report with two markers"; exit 1; fi
+	grep "2 routing markers left" build/tests/route_markers_two.log
+	if tclsh flow/route_markers.tcl build/tests/no_such_report.rpt > build/tests/route_markers_missing.log 2>&1; then \
+	  echo "marker guard passed a missing report"; exit 1; fi
+	grep "routing report build/tests/no_such_report.rpt missing" build/tests/route_markers_missing.log
+	: > build/tests/route_markers_empty.rpt
+	tclsh flow/route_markers.tcl build/tests/route_markers_empty.rpt

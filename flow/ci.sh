@@ -39,6 +39,9 @@ signoff run signoff/sau_head.toml --early build/sau_head/3_place.odb \
     --out build/signoff/ci_early_head > build/ci/early_head.log 2>&1
 record early_head $?
 
+make test-route-markers > build/ci/test_route_markers.log 2>&1
+record test_route_markers $?
+
 make reset-xcheck > build/ci/reset_xcheck.log 2>&1
 record reset_xcheck $?
 

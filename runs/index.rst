@@ -520,12 +520,12 @@ routing.
      - make signoff from a clean checkout
    * - r1
      - sau_head, revision A0, constraints with the macros' 10% on their checks
-     - last-violation stage (running); ``make signoff`` from an empty build folder, resumed on ea3f9c7 at the routed repair stage and on 2d8a9f2 at the last-violation stage
-     - -52.1 after the detailed route and swap, +17.4 after sizing and swap in the repair stage, -1.7 after its route (a new session on its extraction; the stage's own session read -18.3)
-     - -802.4 after the swap
-     - -7.2 after the routed repair stage
+     - views; ``make signoff`` from an empty build folder, resumed on ea3f9c7 and 2d8a9f2; ``signoff run`` in a folder of its own: SIGNOFF FAIL (routing, LVS, DRC on 25 router markers in one spot; port skew 56.9 ps; one transition 153.3 ps)
+     - +18.1, sign-off (-52.1 after the first route and swap; -1.7 after the routed repair stage, a new session; +17.2 after the last-violation and swap stages)
+     - 0 (sign-off)
+     - +6.7, sign-off
      - 0 (global route)
-     - 29 router violations after the routed repair stage's route
-     - not reported
-     -
+     - 25 router markers after the last-violation stage
+     - 6,517 (sign-off)
+     - bank and row-state pins: setup +185.7 ps at SS, hold +24.3 ps at FF
      - Macro checks with their 10% margin

@@ -201,12 +201,103 @@ without the macro pin section (``func_SS FAIL: no section 'Macro input
 pins'``); it runs on real flat reports once a top is built under the present
 constraints.
 
+r1's partition to its views and sign-off
+=========================================
+
+The last-violation stage on 2d8a9f2, after the start given above, routed
+every signal net again (12 iterations, 15:13 to 18:10):
+
+.. code-block:: text
+
+   iteration          0       3      6     8     10    11    12
+   markers            23,557  1,016  263   182   86    37    25
+   after the route    setup -0.4 ps, hold +6.3 ps (the stage's session); 3 pins over 150 ps
+
+The threshold-swap stage then moved 56 cells to LVT: setup -0.4 to +17.2 ps,
+hold +6.3 ps, 3 pins still over 140 ps. Final, GDS and views followed.
+``make bank-pins`` on those views: setup +185.7 ps at SS, hold +24.3 ps at FF
+(``u_softmax/u_update/denominator_new[7]`` into the row-state macro, library
+hold time 55.00), no pin failing. ``make signoff`` was stopped there, before
+the top, since the partition has markers.
+
+``signoff run signoff/sau_head.toml`` on that build (its own output folder):
+**SIGNOFF FAIL**, 23 checks passed, five failed:
+
+.. code-block:: text
+
+   slack, corners     pass: setup +18.1 ps, hold +6.7 ps, 46.14 mW
+   routing, lvs, drc  fail: the 25 router markers, all between x 21.7 and 28.1 um,
+                      y 53.4 and 64.8 um (4 shorts, 2 V4 spacing in the deck)
+   clocks             fail: port skew 56.9 ps at SS (limit 55.55), 5 of 565 port
+                      registers, u_gather/request[7] and its neighbours on
+                      clknet_leaf_74_clk_regs
+   electrical         fail: u_gather/route_long_buffer19458/A at 153.3 ps (limit 150)
+
+Causes, read from the layout and the paths:
+
+* The markers lie in the channel between banks 2 and 3 (x 17.3 to 30.2 um),
+  where the cells cover 84.3% of the area from y 52 to 66 um, among 21 clock
+  gates and the gated clock nets of the softmax buffer and the gather stage;
+  the same box in h12-again is as full (83.0%) and routed clean. r1's first
+  route left 1 marker there and its routed repair stage 29.
+* The late port registers: at global route their worst offset was already
+  46.3 ps (the tree stage had left 20.1 ps on placement parasitics); the
+  routed wires took the leaf to 58.4 ps in the flow's own reading.
+* The slow pin ends a 36 um wire over banks 3 and 6, which abut, so no cell
+  can stand along it. The last-violation stage had put a BUFx12f after the
+  hold delay cell that drove it (no larger size of that cell); the swap took
+  the buffer to LVT (157.4 to 153.3 ps). In a session on the swapped
+  database, a BUFx24 in LVT on the same wire read 147.3 ps, and in RVT
+  149.6 ps: the wire sets the transition.
+
+Trials on r1's databases (sessions of their own, nothing written back):
+
+* A route that keeps every wire, on the routed repair database (29 markers):
+  258 markers after its first iteration and the same after the next two, in
+  which the router leaves routed nets alone; stopped. The same with the wires
+  of the 1,811 nets near the markers destroyed: 7,310 after the first
+  iteration; stopped. The same on the last-violation database (25 markers):
+  DRT-1231 (``u_softmax/g_buffer[20].weight[8]/D`` without an access point) at
+  the end of its first iteration. A clean-up route on kept wires is no way
+  out on this block.
+* Port registers: the tree stage's register move (goal 45 ps, 20 um, at most
+  20 loads a net) on the swapped database: 5 registers moved, worst offset
+  58.4 to 54.0 ps, hold -9.1 ps before any repair, setup +16.0 ps.
+
+The last-violation stage now moves such port registers on the routed wires
+(goal 45 ps, nets within 30 um) before its other repairs, takes a BUFx24 in
+LVT for each buffer that its transition repair adds, gives those nets and
+the moved registers' clock nets new guides, routes with 20 iterations as
+B0's last-violation stage does, and stops with an error if a marker is left
+(``flow/route_markers.tcl``, shown failing by ``make test-route-markers``).
+Its input, r1's routed repair database, is unchanged, so the stage runs
+again from there. The stage's edits, tried up to its route on that input
+(a copy of the script that stops there):
+
+.. code-block:: text
+
+   port registers     worst 59.6 ps from the mean, 18 over 45 ps (this reading)
+   moves              13 registers, 7 clock nets, clock slew there 33.8 ps
+   after              worst 56.0 ps, 5 over 45 ps: 4 on clknet_leaf_84_clk_regs
+                      (u_out_assembly's free_slots and space_available), with
+                      no earlier net within 30 um (the sign-off's line names
+                      only its worst of 5, so whether these were among them
+                      is not known)
+   transitions        11 drivers sized, 9 BUFx24 in LVT added; one pin left over
+                      140 ps, wire12916/A at 148.8 ps (a clock repeater's input,
+                      which this repair leaves alone; under 150 ps at the sign-off)
+   hold repair        6 delay cells: hold -13.9 to +5.4 ps; setup -1.7 ps (the
+                      swap stage's to mend, as before)
+
 State
 =====
 
 Neither revision is signed off under the present constraints. No bank or
-row-state pin of the h12 layout's scripts fails with the margin. What is
-left: r1's partition through its last-violation, swap and final stages and
-views, its ``signoff run``; the top on those views; B0's ECO stages on both;
-the four sign-off runs, flat timing and the other project checks, with
-``runs/signoff.csv`` recorded anew.
+row-state pin of the h12 layout's scripts or of r1's partition fails with
+the margin. r1's partition fails its sign-off on routing markers in one spot,
+port skew (1.3 ps over) and one transition (3.3 ps over); the last-violation
+stage has changed for all three and runs again on r1's routed repair
+database. After it: swap, final and views, the partition's ``signoff run``,
+the top on those views, B0's ECO stages on both, the four sign-off runs,
+flat timing and the other project checks, with ``runs/signoff.csv`` recorded
+anew.

@@ -24,12 +24,69 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 global_route -start_incremental
 
+# Port registers on the routed wires
+# The sign-off holds every port register within 55.6 ps of the mean clock
+# arrival of all registers. The tree stage aims at 15 ps on placement
+# parasitics, and the routed wires can take a leaf well past that: in r1 the
+# leaf clknet_leaf_74_clk_regs (u_gather's request and masked_request
+# registers) read 59.6 ps on this stage's input and 56.9 ps at the sign-off.
+# A port register more than 45 ps from the mean goes to a nearby register
+# clock net of its own branch within 30 um that is clocked nearer the mean, as
+# in the tree stage. Tried on r1's input to this stage: 13 registers moved,
+# worst 59.6 to 56.0 ps in this reading (the sign-off reads about 1.5 ps less),
+# 5 left over 45 ps (4 on clknet_leaf_84_clk_regs, with no such net near); the hold repair
+# below then put in 6 delay cells (hold +5.4 ps). No cell is added or moved. The
+# tree stage's move estimates the nets that it touches, which this session,
+# on the extraction, cannot (the estimator was never set up, and setting it
+# up over the extraction stops the later repairs with EST-0104); here the
+# touched nets keep their extracted wires, the new loads without a wire of
+# their own, until the route.
+source flow/port_balance.tcl
+source flow/port_tree.tcl
+rename est::estimate_parasitic_net ::fix_estimate_parasitic_net
+proc est::estimate_parasitic_net {net} {}
+set register_pins [register_clock_pins]
+set port_pins [port_register_clock_pins clk {clk scan_en test_mode scan_in*}]
+report_port_offsets $register_pins $port_pins 45.0 "on the routed wires"
+set clock_nets_before {}
+foreach pin $port_pins {
+  dict set clock_nets_before [get_full_name $pin] [[[sta::sta_to_db_pin $pin] getNet] getName]
+}
+move_port_registers $register_pins $port_pins 45.0 30.0 20 45.0
+rename est::estimate_parasitic_net {}
+rename ::fix_estimate_parasitic_net est::estimate_parasitic_net
+set moved_clock_nets {}
+foreach pin $port_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  set before [dict get $clock_nets_before [get_full_name $pin]]
+  if {[[$iterm getNet] getName] ne $before} {
+    dict set moved_clock_nets $before [$block findNet $before]
+    dict set moved_clock_nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+}
+report_port_offsets $register_pins $port_pins 45.0 "after the moves"
+
 # Transitions over 140 ps
 # The repair stage sizes a slow driver without looking at its own input, so a
 # large new size can slow the net in front of it (h11: place10418 to BUFx24
 # left its 78 um input net at 150.3 ps). Such a net's driver is sized up here.
+# A buffer that this sizing puts after a driver with no larger size takes the
+# slow wire, whose length the routed reading shows and the estimate does not:
+# in r1 one such BUFx12f after a hold delay cell drove 36 um over banks 3 and
+# 6 at 153.3 ps at the sign-off (157.4 ps here after the swap to LVT), and a
+# BUFx24 in LVT read 147.3 ps on the same wire. The buffer is a BUFx24 in LVT,
+# and its output net gets new guides.
 source flow/slew_repair.tcl
 upsize_slow_drivers slow fix
+set slow_wire_nets {}
+foreach inst [$block getInsts] {
+  if {[string match "*fix_slew_buffer*" [$inst getName]] && ![dict exists $old_cells [$inst getName]]} {
+    replace_cell [get_cells [$inst getName]] BUFx24_ASAP7_75t_L
+    set net [[$inst findITerm Y] getNet]
+    dict set slow_wire_nets [$net getName] $net
+    puts "fix_slew_buffer [$inst getName] BUFx24_ASAP7_75t_L on [$net getName]"
+  }
+}
 report_check_types -max_slew -violators -digits 1
 
 # Hold at SS and FF
@@ -59,7 +116,7 @@ puts "Cells added: [llength $new_cells]; cells resized: [llength $resized_cells]
 # every signal net is routed again along its guides, because a route that kept
 # the other wires stopped with DRT-1231 on two scan-enable pins (h11), as the
 # repair stage's had.
-if {[llength $new_cells] || [llength $resized_cells]} {
+if {[llength $new_cells] || [llength $resized_cells] || [dict size $moved_clock_nets]} {
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -84,6 +141,13 @@ if {[llength $new_cells] || [llength $resized_cells]} {
       }
     }
   }
+  # The moved port registers' clock nets and the slow wires get new guides too
+  dict for {name net} $moved_clock_nets {
+    dict set touched $name $net
+  }
+  dict for {name net} $slow_wire_nets {
+    dict set touched $name $net
+  }
   puts "Nets rerouted: [dict size $touched]"
   dict for {name net} $touched {
     set wire [$net getWire]
@@ -97,11 +161,29 @@ if {[llength $new_cells] || [llength $resized_cells]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  # 20 iterations, as B0's last-violation route: in r1 the 12 of this route
+  # left 25 markers (37 after iteration 11, 182 after iteration 8), all in
+  # one crowded spot between banks 2 and 3 beside the softmax buffer's gated
+  # clock nets, still falling. A route on the kept wires is no way out here:
+  # on r1's database it stopped with DRT-1231 in its first iteration.
   detailed_route \
-    -droute_end_iter 12 \
+    -droute_end_iter 20 \
     -output_drc build/sau_head/reports/5_fix_drc.rpt \
     -save_guide_updates \
     -verbose 1
+}
+
+# A route that leaves a routing marker stops the stage; its database is kept
+# for a look. Without a route here the repair stage's markers are counted.
+source flow/route_markers.tcl
+if {[llength $new_cells] || [llength $resized_cells] || [dict size $moved_clock_nets]} {
+  set drc_report build/sau_head/reports/5_fix_drc.rpt
+} else {
+  set drc_report build/sau_head/reports/5_hold_drc.rpt
+}
+if {[catch {check_routing_markers $drc_report} message]} {
+  write_db build/sau_head/5_fix_rejected.odb
+  error $message
 }
 
 name_port_nets

@@ -19,7 +19,7 @@ The constraints now carry the 10% of the two SRAM macros on their setup and hold
 with the 10% on the macros' delays only, so that their setup and hold checks at the 1,177 bank and row-state pins of a
 partition were held to the Liberty's 50 ps, not the 55 ps that the specification budgets. **Neither revision is signed
 off under the present constraints.** A whole `make signoff` under them (run r1, from an empty build folder) was started on
-28 December and had not reached its first sign-off run when this was written (see Open below).
+28 December; its partition's `signoff run` failed, and its last-violation stage is being run again (see Open below).
 
 The rest of this section is true of release 1.0 (commit cb0dc7d and the constraints before efda10e).
 
@@ -111,14 +111,16 @@ One whole `make signoff` from a clean checkout at commit 62395d2 rebuilt all fou
 for all four and every project check passed.
 
 Open: the sign-off of both revisions at both levels under the present constraints, with the macros' 10% on their
-setup and hold checks. Run r1 rebuilds everything under them. Its partition came out of the detailed route and the
-threshold swap at setup -52.1 ps, on `out_ready` paths through a hold delay cell that the tree stage had placed; the
-routed repair stage now sizes for setup with the delay cells allowed (commit ea3f9c7), and after its route a new
-session read setup -1.7 ps and hold -7.2 ps; a threshold-swap stage after the last-violation stage (commit 2d8a9f2,
-`make swap-head`) took that state to +7.3 ps in a trial. r1 is in its last-violation stage. On h12's scripts (rebuilt as h12-again) the
-margin takes 5 ps from the worst bank-pin slacks of the partition views and leaves no pin failing (setup +184.1 ps at SS, hold +3.9 ps at FF;
-run record *Macro checks with their 10% margin*). The figures of this README, release 1.0's, stand until r1 or a run
-after it signs off. `signoff/pending` is empty, since no sign-off has been
+setup and hold checks. Run r1 rebuilds everything under them. Its partition reached its views (commit 2d8a9f2), and
+`signoff run` on it ended SIGNOFF FAIL: setup +18.1 ps and hold +6.7 ps passed, and so did 21 other checks, but 25
+router markers in one crowded spot between banks 2 and 3 (routing, LVS shorts, DRC), port skew 56.9 ps against
+55.55 ps on five registers of one clock leaf, and one transition of 153.3 ps against 150 ps on a 36 um wire over two
+banks failed. The last-violation stage now moves late port registers on the routed wires, puts a BUFx24 in LVT on
+the wires that its transition repair buffers, routes with 20 iterations and stops on any marker; it runs again on
+r1's routed repair database (run record *Macro checks with their 10% margin*). On h12's scripts (rebuilt as
+h12-again) and on r1's partition the margin leaves no bank or row-state pin failing (h12-again: setup +184.1 ps at
+SS, hold +3.9 ps at FF, 5 ps less than under the earlier constraints). The figures of this README, release 1.0's,
+stand until r1 or a run after it signs off. `signoff/pending` is empty, since no sign-off has been
 run under the present constraints. Weaknesses that stay, with their figures: flat timing
 of A0 leaves +1.4 ps of setup in function mode at SS, the least margin in the design; the functional bench leaves three
 mutants alive, in logic that this top never drives into a state where they act (run record *Bench, mutants and the
@@ -135,16 +137,16 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD with 
 
 | Target | What it does |
 |---|---|
-| `make ci` | the landing checks (`.ci/run` calls it): front-end sign-off with coverage and mutants at both levels, the partition flow through placement, the floorplan check and its failing case, early sign-off of both levels |
+| `make ci` | the landing checks (`.ci/run` calls it): front-end sign-off with coverage and mutants at both levels, the partition flow through placement, the floorplan check and its failing case, the routing-marker guard's failing cases, early sign-off of both levels |
 | `make synth-head`, `floorplan-head`, `pdn-head`, `scan-head`, `place-head`, `report-head` | the partition flow, stage by stage, each restarted when its inputs' content changes |
 | `make scan-enable-head`, `cts-head`, `route-head`, `eco-head`, `final-head`, `views-head` | the partition's back end: scan-enable tree, clock tree and repair, global and detailed route, the threshold swap on the routed layout, fill and GDS, and the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) |
 | `make check-head`, `test-check-head` | floorplan and scan targets on the placed partition, and the check seen failing on a moved pin |
-| `make hold-head`, `hold-top`, `fix-head`, `swap-head` | the repair stage on each level's routed layout (the partition's fixes clock-pin and signal transitions, then hold), and the partition's last-violation stage, each routing the level again along its guides; then the partition's threshold swap for the setup and transitions that the last route left, with no wire changed |
+| `make hold-head`, `hold-top`, `fix-head`, `swap-head` | the repair stage on each level's routed layout (the partition's fixes clock-pin and signal transitions, then hold), and the partition's last-violation stage, each routing the level again along its guides; then the partition's threshold swap for the setup and transitions that the last route left, with no wire changed. The last-violation stage stops if its route leaves a routing marker (`make test-route-markers` shows the guard failing on a report with two markers and on a missing one) |
 | `make synth-top`, `floorplan-top`, `place-top`, `cts-top`, `route-top`, `eco-top`, `final-top`, `views-top` | the top flow with the partitions as blocks (a planned clock trunk, the tree stage ending with a hold repair in shift mode), to a merged GDS, and its hand-off views |
 | `make reset-xcheck`, `scan-shift`, `scan-shift-top`, `measure` | the four-state reset simulation, the scan shift simulations of the partition and of every top chain, and the SLVT, hold-buffer and channel measurements |
 | `make flat-timing`, `ir-sum` | flat timing of the top with its eight partitions at every corner and mode, and the two levels' static drops added |
 | `make untimed-nets` | the nets that the flow's timer leaves without a transition, on each level's final database |
-| `make bank-pins` | a report of the partition's macro input pins (worst setup and hold path, failing and unchecked pins) from its views at SS and FF; `BANK_SDC` names other constraint files |
+| `make bank-pins`, `test-bank-pins`, `test-flat-summary` | a report of the partition's macro input pins (worst setup and hold path, failing and unchecked pins) from its views at SS and FF; `BANK_SDC` names other constraint files. The tests show the report stopping on constraints without a clock and the flat timing table failing a report without its macro pin section |
 | `make b0-head`, `b0-top`, `b0-worklist`, `b0-checks`, `b0-test-checks`, `b0-project-checks`, `b0-signoff` | revision B0 from A0's routed databases: the ECO, route, last-violation and final stages with the hand-off views of both levels, the work list on A0, the B0 checks and their failing cases, B0's flat timing, IR sum, scan shift, netlist reset simulation and measurements, and B0's sign-off |
 | `make signoff` | A0 at both levels to GDS, then B0 from A0's routed databases, with `signoff run` on all four and every project check: A0's top and B0's partition build side by side; B0's top builds beside the sign-off runs of A0's partition, A0's top and B0's partition; B0's top is signed off beside A0's and then B0's project checks. It fails at the end if any run or check failed |
 
