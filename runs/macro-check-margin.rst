@@ -280,9 +280,9 @@ again from there. The stage's edits, tried up to its route on that input
    moves              13 registers, 7 clock nets, clock slew there 33.8 ps
    after              worst 56.0 ps, 5 over 45 ps: 4 on clknet_leaf_84_clk_regs
                       (u_out_assembly's free_slots and space_available), with
-                      no earlier net within 30 um (the sign-off's line names
-                      only its worst of 5, so whether these were among them
-                      is not known)
+                      no earlier net within 30 um; the sign-off's own clock
+                      arrivals put them 51.9 ps from its mean (542.3 against
+                      490.4 ps at SS), under its 55.55 ps
    transitions        11 drivers sized, 9 BUFx24 in LVT added; one pin left over
                       140 ps, wire12916/A at 148.8 ps (a clock repeater's input,
                       which this repair leaves alone; under 150 ps at the sign-off)

@@ -34,7 +34,8 @@ global_route -start_incremental
 # clock net of its own branch within 30 um that is clocked nearer the mean, as
 # in the tree stage. Tried on r1's input to this stage: 13 registers moved,
 # worst 59.6 to 56.0 ps in this reading (the sign-off reads about 1.5 ps less),
-# 5 left over 45 ps (4 on clknet_leaf_84_clk_regs, with no such net near); the hold repair
+# 5 left over 45 ps (4 on clknet_leaf_84_clk_regs, with no such net near, which
+# the sign-off put 51.9 ps from its mean); the hold repair
 # below then put in 6 delay cells (hold +5.4 ps). No cell is added or moved. The
 # tree stage's move estimates the nets that it touches, which this session,
 # on the extraction, cannot (the estimator was never set up, and setting it
