@@ -213,13 +213,16 @@ if {[llength $new_cells] || [llength $resized_cells]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  # 20 iterations: on h12 the last five of 12 left 4, 4, 3, 3 and 2
+  # The router's own end (64 passes; it stops at the first pass with no
+  # marker left). On h12 the last five of 12 passes left 4, 4, 3, 3 and 2
   # violations, still falling, the last two M2 spacings of a scan-enable net
   # to bank 2's obstruction. A route that kept the other wires and took
   # that net again stopped on DRT-1231 (an SE pin of u_gather without access),
-  # as A0's repair stages had, so the full route goes on instead.
+  # as A0's repair stages had, so the full route goes on instead. A stop at
+  # 20 passes, as before, left A0's last-violation route of r1 on 5 markers
+  # that stalled from pass 18 without the router's "stubborn tiles" pass,
+  # which had taken the last markers of h12-again's routes to 0.
   detailed_route \
-    -droute_end_iter 20 \
     -output_drc $out/reports/5_fix_drc.rpt \
     -save_guide_updates \
     -verbose 1

@@ -12,7 +12,10 @@ set ::clock_tree_built 1
 read_sdc constraints/sau_head_flow.sdc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-set_max_transition 140 [current_design]
+# 130 ps, 20 ps under the sign-off's 150: every signal net is routed again
+# below, and in r1 that took u_softmax/_3635_'s 20 um net from 134.1 to
+# 154.4 ps and most others by 0 to 5 ps.
+set_max_transition 130 [current_design]
 report_check_types -max_slew -violators -digits 1
 
 set block [ord::get_db_block]
@@ -67,7 +70,7 @@ foreach pin $port_pins {
 }
 report_port_offsets $register_pins $port_pins 45.0 "after the moves"
 
-# Transitions over 140 ps
+# Transitions over 130 ps
 # The repair stage sizes a slow driver without looking at its own input, so a
 # large new size can slow the net in front of it (h11: place10418 to BUFx24
 # left its 78 um input net at 150.3 ps). Such a net's driver is sized up here.
@@ -76,7 +79,11 @@ report_port_offsets $register_pins $port_pins 45.0 "after the moves"
 # in r1 one such BUFx12f after a hold delay cell drove 36 um over banks 3 and
 # 6 at 153.3 ps at the sign-off (157.4 ps here after the swap to LVT), and a
 # BUFx24 in LVT read 147.3 ps on the same wire. The buffer is a BUFx24 in LVT,
-# and its output net gets new guides.
+# and its output net gets new guides. It stands at its driver, so that the
+# weak driver sees a short wire: this session has no wire for a new net and
+# times it by its pins alone, and in r1 the buffer after hold18917 (HB4xp67)
+# was legalized 11 um away, where the routed wire of 4.1 fF took the delay
+# cell's output to 154.9 ps. The placement below legalizes it from there.
 source flow/slew_repair.tcl
 upsize_slow_drivers slow fix
 set slow_wire_nets {}
@@ -85,9 +92,21 @@ foreach inst [$block getInsts] {
     replace_cell [get_cells [$inst getName]] BUFx24_ASAP7_75t_L
     set net [[$inst findITerm Y] getNet]
     dict set slow_wire_nets [$net getName] $net
-    puts "fix_slew_buffer [$inst getName] BUFx24_ASAP7_75t_L on [$net getName]"
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set location [[$iterm getInst] getLocation]
+        $inst setLocation [lindex $location 0] [lindex $location 1]
+      }
+    }
+    puts "fix_slew_buffer [$inst getName] BUFx24_ASAP7_75t_L on [$net getName] at [$inst getLocation]"
   }
 }
+# Clock nets over 130 ps, which the sizing above leaves alone: in r1
+# wire12916/A, the end of a 35 um clock wire from a BUFx5, read 148.8 ps on
+# this stage's input and 153.4 ps after its route. The driver is sized up as
+# in the repair stage; the port registers' offsets are read again after it.
+repair_clock_slew slow fix
+report_port_offsets $register_pins $port_pins 45.0 "after the clock sizing"
 report_check_types -max_slew -violators -digits 1
 
 # Hold at SS and FF
@@ -162,13 +181,15 @@ if {[llength $new_cells] || [llength $resized_cells] || [dict size $moved_clock_
       odb::dbWire_destroy [$net getWire]
     }
   }
-  # 20 iterations, as B0's last-violation route: in r1 the 12 of this route
-  # left 25 markers (37 after iteration 11, 182 after iteration 8), all in
-  # one crowded spot between banks 2 and 3 beside the softmax buffer's gated
-  # clock nets, still falling. A route on the kept wires is no way out here:
-  # on r1's database it stopped with DRT-1231 in its first iteration.
+  # The router's own end (64 passes; it stops at the first pass with no
+  # marker left). With -droute_end_iter 20 the route of r1 ended after pass 20
+  # on 5 markers, the same 5 after passes 18, 19 and 20, every one against a
+  # fixed shape (M3 wires beside the supply via stacks of the M5 straps at
+  # x 22.5 um, an M2 wire at bank 2's edge), and without a "stubborn tiles"
+  # pass. In h12-again's three routes such a pass, after stalled passes, took
+  # the last 32, 3 and 4 markers to 0. A route on the kept wires is no way out
+  # here: on r1's database it stopped with DRT-1231 in its first pass.
   detailed_route \
-    -droute_end_iter 20 \
     -output_drc build/sau_head/reports/5_fix_drc.rpt \
     -save_guide_updates \
     -verbose 1
