@@ -520,7 +520,7 @@ routing.
      - make signoff from a clean checkout
    * - r1
      - sau_head, revision A0, constraints with the macros' 10% on their checks
-     - views; ``make signoff`` from an empty build folder, resumed on ea3f9c7 and 2d8a9f2; ``signoff run`` in a folder of its own: SIGNOFF FAIL (routing, LVS, DRC on 25 router markers in one spot; port skew 56.9 ps; one transition 153.3 ps)
+     - views; ``make signoff`` from an empty build folder, resumed on ea3f9c7 and 2d8a9f2; ``signoff run`` in a folder of its own: SIGNOFF FAIL (routing, LVS, DRC on 25 router markers in one spot; port skew 56.9 ps; one transition 153.3 ps). The last-violation stage of 2d3959f then stopped on 5 markers (its route: setup +0.5 ps, hold +4.1 ps, five pins over 150 ps)
      - +18.1, sign-off (-52.1 after the first route and swap; -1.7 after the routed repair stage, a new session; +17.2 after the last-violation and swap stages)
      - 0 (sign-off)
      - +6.7, sign-off

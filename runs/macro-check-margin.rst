@@ -289,15 +289,112 @@ again from there. The stage's edits, tried up to its route on that input
    hold repair        6 delay cells: hold -13.9 to +5.4 ps; setup -1.7 ps (the
                       swap stage's to mend, as before)
 
+The last-violation stage of 2d3959f on r1
+=========================================
+
+``make signoff`` resumed r1 on f7257c5 (the scripts of 2d3959f; f7257c5
+changed a comment only) at 20:48 on 28 December, at the last-violation stage,
+from the routed repair database. Its edits were those of the trial above: 13
+port registers moved (worst 59.6 to 56.0 ps from the mean in its reading), 15
+cells added, 9 resized, hold -7.2 to +5.4 ps, setup -1.7 ps. Its route of
+every signal net, 20 passes, took 3 h 50 min:
+
+.. code-block:: text
+
+   pass      0       1      2      3      4    5    6    7    8    9   10
+   markers   23,330  6,148  5,193  1,139  609  490  411  288  143  137  92
+   pass      11  12  13  14  15  16  17  18  19  20
+   markers   79  40  25  18  11  11  9   5   5   5
+
+Passes 11 to 16 and 18 to 20 were the router's "guides tiles" passes, 17 an
+optimization pass. The stage stopped on its marker guard ("5 routing markers
+left"), kept the route as ``5_fix_rejected.odb``, and ``make signoff``
+stopped there. The five markers, each against a fixed shape:
+
+.. code-block:: text
+
+   M3 spacing   net7752 to VDD                               x 22.68, y 58.0 um
+   M3 short     net13072 to VDD                              x 22.59, y 58.0 um
+   M3 spacing   u_softmax/g_buffer[14].u_buffer_gate/clock_balance12987 to VSS
+                                                             x 22.49, y 46.4 um
+   M2 spacing   u_softmax/_0591_ to bank 2's obstruction     x 17.26, y 47.3 and 51.6 um
+
+The supply wires at x 22.5 to 22.7 um are the M3 pads of the via stacks from
+the M2 rails to the M5 straps, one every 0.54 um. In h12-again's three routes
+(first, routed repair, last violation) the passes after a stall were "stubborn
+tiles" passes, and they took the last 32, 3 and 4 markers to 0; r1's stage
+ended at its limit of 20 passes without one.
+
+A session of its own on the rejected database (its own extraction, the
+flow's constraints, no swap yet):
+
+.. code-block:: text
+
+   setup, hold        +0.5 ps, +4.1 ps
+   port registers     worst 53.5 ps from the mean (56.0 before the route), the
+                      same 4 of clknet_leaf_84_clk_regs and space_available
+   over 150 ps        u_softmax/route_slew_buffer19484/A 156.5, fix_slew_buffer19578/A 155.0,
+                      hold18917/Y 154.9, u_softmax/_3635_/Y 154.4, wire12916/A 153.4
+
+The full route moved these pins: ``u_softmax/_3635_`` (an OAI22x1, which has
+no larger size) drives 20 um to a buffer, and its net read 134.1 ps on the
+stage's input (wire 5.4 fF) and 154.4 ps after the route (6.8 fF), so under
+the stage's 140 ps it was left alone. The hold cell ``hold18917`` (HB4xp67)
+drives the BUFx24 that the stage put after it, legalized 11 um away; the
+stage timed that new net without a wire, and routed it reads 4.1 fF and
+154.9 ps. ``wire12916/A``, the end of a 35 um clock wire from a BUFx5 in LVT,
+read 148.8 ps before and 153.4 ps after; the stage leaves clock nets alone.
+
+Commit f53d04f changes the last-violation stages:
+
+* Both (the partition's, and B0's at both levels) route to the router's own
+  end, 64 passes, stopping at the first pass without a marker, as in
+  h12-again's routes.
+* The partition's stage repairs transitions to 130 ps before its route, 20 ps
+  under the sign-off's 150 ps, puts each buffer that it adds for a slow wire at
+  its driver (the placement legalizes it from there), and sizes the drivers of
+  clock nets over 130 ps as the repair stage does.
+
+The stage's edits on the same input, tried up to its route (a copy of the
+script that stops there): 12 BUFx24 in LVT at their drivers (the one after
+``hold18917`` at x 18.25, y 46.17 um, beside it), among them one after
+``u_softmax/_3635_``; ``wire12917`` BUFx5 to BUFx10 in LVT, 148.8 to 128.0 ps;
+no pin over 130 ps; port registers worst 56.4 ps from the mean before the
+route (on the rejected route the same registers read 2.5 ps less after it
+than before).
+
+B0's stages on r1's earlier partition
+=====================================
+
+To see B0's stages under the present constraints ahead of A0's sign-off,
+``make b0-head`` ran in a folder of its own on a copy of r1's A0 partition as
+built on 2d8a9f2 (the database whose ``signoff run`` failed above), beside the
+last-violation stage. Its ECO, in function mode: 90 long nets buffered, 121
+drivers sized, 41 slew buffers and 41 cells to LVT, setup +17.2 ps, then 6
+hold cells; in shift mode one more long-net buffer. 0.41% of instances added
+or moved (limit 2%), clock tree unchanged, hold +3.7 ps with B0's margins.
+Its route of every net then ran far behind A0's routes:
+
+.. code-block:: text
+
+   pass      0       1       2      3      4      5      6      7
+   markers   27,399  10,019  8,537  4,729  4,435  4,209  4,169  4,077
+
+36 of the 90 long-net buffers were planned between x 17.3 and 30.2 um, the
+column between banks 2 and 3 that holds the crowded spot above. The route's
+markers had not been read when this record was written, while the route ran
+on in its pass 8; its end is not recorded here.
+
 State
 =====
 
 Neither revision is signed off under the present constraints. No bank or
 row-state pin of the h12 layout's scripts or of r1's partition fails with
-the margin. r1's partition fails its sign-off on routing markers in one spot,
-port skew (1.3 ps over) and one transition (3.3 ps over); the last-violation
-stage has changed for all three and runs again on r1's routed repair
+the margin. r1's last-violation stage on 2d3959f ended on 5 routing markers,
+and its route read setup +0.5 ps, hold +4.1 ps, port registers 53.5 ps from
+the mean and five pins from 153.4 to 156.5 ps; the stage has changed for the
+markers and the transitions (f53d04f) and runs again on r1's routed repair
 database. After it: swap, final and views, the partition's ``signoff run``,
-the top on those views, B0's ECO stages on both, the four sign-off runs,
-flat timing and the other project checks, with ``runs/signoff.csv`` recorded
-anew.
+the top on those views, B0's ECO stages on both (whose route on r1's earlier
+partition stalled near 4,100 markers), the four sign-off runs, flat timing
+and the other project checks, with ``runs/signoff.csv`` recorded anew.

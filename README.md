@@ -19,7 +19,8 @@ The constraints now carry the 10% of the two SRAM macros on their setup and hold
 with the 10% on the macros' delays only, so that their setup and hold checks at the 1,177 bank and row-state pins of a
 partition were held to the Liberty's 50 ps, not the 55 ps that the specification budgets. **Neither revision is signed
 off under the present constraints.** A whole `make signoff` under them (run r1, from an empty build folder) was started on
-28 December; its partition's `signoff run` failed, and its last-violation stage is being run again (see Open below).
+28 December; its partition's `signoff run` failed, and its last-violation stage has been changed twice since and
+is to run again (see Open below).
 
 The rest of this section is true of release 1.0 (commit cb0dc7d and the constraints before efda10e).
 
@@ -115,9 +116,14 @@ setup and hold checks. Run r1 rebuilds everything under them. Its partition reac
 `signoff run` on it ended SIGNOFF FAIL: setup +18.1 ps and hold +6.7 ps passed, and so did 21 other checks, but 25
 router markers in one crowded spot between banks 2 and 3 (routing, LVS shorts, DRC), port skew 56.9 ps against
 55.55 ps on five registers of one clock leaf, and one transition of 153.3 ps against 150 ps on a 36 um wire over two
-banks failed. The last-violation stage now moves late port registers on the routed wires, puts a BUFx24 in LVT on
-the wires that its transition repair buffers, routes with 20 iterations and stops on any marker; it runs again on
-r1's routed repair database (run record *Macro checks with their 10% margin*). On h12's scripts (rebuilt as
+banks failed. The last-violation stage, changed for these (commit 2d3959f), ran again on r1 and stopped on its
+marker guard: 5 markers after its 20 route passes, each against a supply via stack or bank 2's edge, with setup
++0.5 ps, hold +4.1 ps, port registers 53.5 ps from the mean and five pins from 153.4 to 156.5 ps on its route. Commit
+f53d04f lets both last-violation stages route to the router's own end (64 passes), and makes the partition's stage
+repair transitions to 130 ps before its route, put its slow-wire buffers at their drivers and size slow clock
+drivers; it is to run again on r1's routed repair database. B0's stages, tried on r1's earlier partition, added or moved
+0.41% of instances with hold +3.7 ps, but their route stalled near 4,100 markers after eight passes (run record
+*Macro checks with their 10% margin*). On h12's scripts (rebuilt as
 h12-again) and on r1's partition the margin leaves no bank or row-state pin failing (h12-again: setup +184.1 ps at
 SS, hold +3.9 ps at FF, 5 ps less than under the earlier constraints). The figures of this README, release 1.0's,
 stand until r1 or a run after it signs off. `signoff/pending` is empty, since no sign-off has been
