@@ -345,23 +345,47 @@ stage timed that new net without a wire, and routed it reads 4.1 fF and
 154.9 ps. ``wire12916/A``, the end of a 35 um clock wire from a BUFx5 in LVT,
 read 148.8 ps before and 153.4 ps after; the stage leaves clock nets alone.
 
-Commit f53d04f changes the last-violation stages:
+Commit f53d04f and the commit after it change the last-violation stages:
 
 * Both (the partition's, and B0's at both levels) route to the router's own
   end, 64 passes, stopping at the first pass without a marker, as in
   h12-again's routes.
-* The partition's stage repairs transitions to 130 ps before its route, 20 ps
-  under the sign-off's 150 ps, puts each buffer that it adds for a slow wire at
-  its driver (the placement legalizes it from there), and sizes the drivers of
-  clock nets over 130 ps as the repair stage does.
+* The partition's stage repairs clock pins to 95 ps, as the repair stage
+  does for B0, which holds every pin to 110 ps and may not touch the clock
+  tree: the driver of a slow clock net is sized up, or a repeater goes
+  halfway to its slow loads.
 
-The stage's edits on the same input, tried up to its route (a copy of the
-script that stops there): 12 BUFx24 in LVT at their drivers (the one after
-``hold18917`` at x 18.25, y 46.17 um, beside it), among them one after
-``u_softmax/_3635_``; ``wire12917`` BUFx5 to BUFx10 in LVT, 148.8 to 128.0 ps;
-no pin over 130 ps; port registers worst 56.4 ps from the mean before the
-route (on the rejected route the same registers read 2.5 ps less after it
-than before).
+Tried on the same input up to the route (copies of the script that stop
+there):
+
+.. code-block:: text
+
+   clock pins         wire12917 BUFx5 to BUFx24 in LVT, 148.8 to 118.7 ps at
+                      wire12916/A; a BUFx24 repeater planned halfway, at x 47.2,
+                      y 97.7 um over banks 3 and 6, was legalized at x 64.9,
+                      y 98.0 um, beside its load, so the 35 um wire and its
+                      118.7 ps stay on the repeater's input (under A0's 150 ps,
+                      over B0's 110; not timed after the route)
+   port registers     worst 57.1 ps from the mean before the route (56.0 without
+                      the clock repair; on the rejected route the same registers
+                      read 2.5 ps less after it than before)
+   branch buffers     the tree stage's buffer sizing above the late registers
+                      (BUFx12f and BUFx16f): 1 of 10 resized, 0.1 ps gained; not
+                      kept
+
+Two other changes were tried and not kept. A repair to 130 ps instead of
+140 ps before the route buffered ``u_softmax/_3635_``'s net, and putting each
+slow-wire buffer at its driver was to keep the weak drivers' wires short;
+but the channel between banks 2 and 3 has no room: the legalizer took the
+buffer after ``hold18917`` from its driver at x 18.3, y 46.2 um to x 13.2,
+y 32.7 um (about 15 um from the driver, against about 12 um without the
+move), and the one after ``u_softmax/_3635_`` 22 um, next to the load whose
+wire it was to shorten (that trial, with all four changes and its placement:
+15 cells added, 13 resized, largest move 26.1 um; hold -13.9 to +6.6 ps with
+2 delay cells). The slow pins of r1's route lie in that channel, as
+do its markers; the cells there cover 84% of the area. A cure at that spot
+is in the placement (the density of the channel), upstream of every routed
+stage.
 
 B0's stages on r1's earlier partition
 =====================================
@@ -392,9 +416,11 @@ Neither revision is signed off under the present constraints. No bank or
 row-state pin of the h12 layout's scripts or of r1's partition fails with
 the margin. r1's last-violation stage on 2d3959f ended on 5 routing markers,
 and its route read setup +0.5 ps, hold +4.1 ps, port registers 53.5 ps from
-the mean and five pins from 153.4 to 156.5 ps; the stage has changed for the
-markers and the transitions (f53d04f) and runs again on r1's routed repair
-database. After it: swap, final and views, the partition's ``signoff run``,
+the mean and five pins from 153.4 to 156.5 ps. The stage now routes to the
+router's own end and repairs clock pins to 95 ps, and is to run again on r1's
+routed repair database; the four signal pins over 150 ps in the channel
+between banks 2 and 3 have no cure in it; of the stages after the route, only
+the swap stage's LVT reaches them. After it: swap, final and views, the partition's ``signoff run``,
 the top on those views, B0's ECO stages on both (whose route on r1's earlier
 partition stalled near 4,100 markers), the four sign-off runs, flat timing
 and the other project checks, with ``runs/signoff.csv`` recorded anew.

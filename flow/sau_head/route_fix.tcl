@@ -12,10 +12,7 @@ set ::clock_tree_built 1
 read_sdc constraints/sau_head_flow.sdc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-# 130 ps, 20 ps under the sign-off's 150: every signal net is routed again
-# below, and in r1 that took u_softmax/_3635_'s 20 um net from 134.1 to
-# 154.4 ps and most others by 0 to 5 ps.
-set_max_transition 130 [current_design]
+set_max_transition 140 [current_design]
 report_check_types -max_slew -violators -digits 1
 
 set block [ord::get_db_block]
@@ -70,7 +67,7 @@ foreach pin $port_pins {
 }
 report_port_offsets $register_pins $port_pins 45.0 "after the moves"
 
-# Transitions over 130 ps
+# Transitions over 140 ps
 # The repair stage sizes a slow driver without looking at its own input, so a
 # large new size can slow the net in front of it (h11: place10418 to BUFx24
 # left its 78 um input net at 150.3 ps). Such a net's driver is sized up here.
@@ -79,11 +76,11 @@ report_port_offsets $register_pins $port_pins 45.0 "after the moves"
 # in r1 one such BUFx12f after a hold delay cell drove 36 um over banks 3 and
 # 6 at 153.3 ps at the sign-off (157.4 ps here after the swap to LVT), and a
 # BUFx24 in LVT read 147.3 ps on the same wire. The buffer is a BUFx24 in LVT,
-# and its output net gets new guides. It stands at its driver, so that the
-# weak driver sees a short wire: this session has no wire for a new net and
-# times it by its pins alone, and in r1 the buffer after hold18917 (HB4xp67)
-# was legalized 11 um away, where the routed wire of 4.1 fF took the delay
-# cell's output to 154.9 ps. The placement below legalizes it from there.
+# and its output net gets new guides. Where the buffer lands is the
+# legalizer's: in the channel between banks 2 and 3, which the cells fill to
+# 84%, it found room about 12 um from hold18917 (HB4xp67), whose output then
+# routed at 154.9 ps; set at the driver, the same buffer was legalized about
+# 15 um away and the one after u_softmax/_3635_ 22 um away, so it is not moved.
 source flow/slew_repair.tcl
 upsize_slow_drivers slow fix
 set slow_wire_nets {}
@@ -92,21 +89,20 @@ foreach inst [$block getInsts] {
     replace_cell [get_cells [$inst getName]] BUFx24_ASAP7_75t_L
     set net [[$inst findITerm Y] getNet]
     dict set slow_wire_nets [$net getName] $net
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set location [[$iterm getInst] getLocation]
-        $inst setLocation [lindex $location 0] [lindex $location 1]
-      }
-    }
-    puts "fix_slew_buffer [$inst getName] BUFx24_ASAP7_75t_L on [$net getName] at [$inst getLocation]"
+    puts "fix_slew_buffer [$inst getName] BUFx24_ASAP7_75t_L on [$net getName]"
   }
 }
-# Clock nets over 130 ps, which the sizing above leaves alone: in r1
-# wire12916/A, the end of a 35 um clock wire from a BUFx5, read 148.8 ps on
-# this stage's input and 153.4 ps after its route. The driver is sized up as
-# in the repair stage; the port registers' offsets are read again after it.
+# Clock pins to 95 ps, as in the repair stage: revision B0 holds every pin to
+# 110 ps and may not touch the clock tree. The sizing above leaves clock nets
+# alone, and in r1 wire12916/A, the end of a 35 um clock wire from a BUFx5,
+# read 148.8 ps on this stage's input and 153.4 ps after its route. The
+# driver is sized up, or a repeater goes halfway, as in the repair stage; the
+# port registers' offsets are read again after it.
+set_max_transition 95 [current_design]
 repair_clock_slew slow fix
-report_port_offsets $register_pins $port_pins 45.0 "after the clock sizing"
+set_max_transition 140 [current_design]
+report_port_offsets $register_pins $port_pins 45.0 "after the clock repair"
+
 report_check_types -max_slew -violators -digits 1
 
 # Hold at SS and FF

@@ -118,16 +118,19 @@ router markers in one crowded spot between banks 2 and 3 (routing, LVS shorts, D
 55.55 ps on five registers of one clock leaf, and one transition of 153.3 ps against 150 ps on a 36 um wire over two
 banks failed. The last-violation stage, changed for these (commit 2d3959f), ran again on r1 and stopped on its
 marker guard: 5 markers after its 20 route passes, each against a supply via stack or bank 2's edge, with setup
-+0.5 ps, hold +4.1 ps, port registers 53.5 ps from the mean and five pins from 153.4 to 156.5 ps on its route. Commit
-f53d04f lets both last-violation stages route to the router's own end (64 passes), and makes the partition's stage
-repair transitions to 130 ps before its route, put its slow-wire buffers at their drivers and size slow clock
-drivers; it is to run again on r1's routed repair database. B0's stages, tried on r1's earlier partition, added or moved
++0.5 ps, hold +4.1 ps, port registers 53.5 ps from the mean and five pins from 153.4 to 156.5 ps on its route. Both
+last-violation stages now route to the router's own end (64 passes), and the partition's also repairs clock pins to
+95 ps (commit f53d04f and the one after it); it is to run again on r1's routed repair database. The four signal pins
+over 150 ps lie in the channel between banks 2 and 3, where the cells cover 84% of the area and the legalizer found
+no room for their buffers near the drivers; that stage has no cure for them, and the cause is the channel's placement
+density. B0's stages, tried on r1's earlier partition, added or moved
 0.41% of instances with hold +3.7 ps, but their route stalled near 4,100 markers after eight passes (run record
 *Macro checks with their 10% margin*). On h12's scripts (rebuilt as
 h12-again) and on r1's partition the margin leaves no bank or row-state pin failing (h12-again: setup +184.1 ps at
 SS, hold +3.9 ps at FF, 5 ps less than under the earlier constraints). The figures of this README, release 1.0's,
-stand until r1 or a run after it signs off. `signoff/pending` is empty, since no sign-off has been
-run under the present constraints. Weaknesses that stay, with their figures: flat timing
+stand until r1 or a run after it signs off. `signoff/pending` is empty: the
+failures above are still being worked (two runs of the last-violation stage so far), and none is a fault of the
+sign-off command. Weaknesses that stay, with their figures: flat timing
 of A0 leaves +1.4 ps of setup in function mode at SS, the least margin in the design; the functional bench leaves three
 mutants alive, in logic that this top never drives into a state where they act (run record *Bench, mutants and the
 project's own checks*); the sign-off runs the deck on a drawn sample of windows (46 of the partition's 230, 432 of the top's 2,158), not on the whole die; and one
