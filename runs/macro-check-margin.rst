@@ -385,7 +385,22 @@ wire it was to shorten (that trial, with all four changes and its placement:
 2 delay cells). The slow pins of r1's route lie in that channel, as
 do its markers; the cells there cover 84% of the area. A cure at that spot
 is in the placement (the density of the channel), upstream of every routed
-stage.
+stage. A first look at it: global placement of r1's partition from its scan
+database, with the flow's arguments (4 threads, sessions of their own), with
+and without a soft placement blockage of maximum density 60 over the channel
+(``create_blockage``, x 17.26 to 30.22 um, y 35.86 to 119.86 um):
+
+.. code-block:: text
+
+                                        without      with the blockage
+   channel between banks 2 and 3        55.7%        35.9%   (cell area, after global placement)
+   the markers' box, y 52 to 66 um      62.0%        37.1%
+   channel between banks 0 and 1        57.0%        60.5%
+   channel between banks 6 and 7        50.6%        51.7%
+
+The placer honours the blockage. The later stages (tree, repair, route) took
+that box from 62.0% to 84.3% in r1; nothing after global placement was run
+with the blockage.
 
 B0's stages on r1's earlier partition
 =====================================
@@ -401,13 +416,13 @@ Its route of every net then ran far behind A0's routes:
 
 .. code-block:: text
 
-   pass      0       1       2      3      4      5      6      7
-   markers   27,399  10,019  8,537  4,729  4,435  4,209  4,169  4,077
+   pass      0       1       2      3      4      5      6      7      8
+   markers   27,399  10,019  8,537  4,729  4,435  4,209  4,169  4,077  3,955
 
 36 of the 90 long-net buffers were planned between x 17.3 and 30.2 um, the
 column between banks 2 and 3 that holds the crowded spot above. The route's
-markers had not been read when this record was written, while the route ran
-on in its pass 8; its end is not recorded here.
+count after pass 8 was 3,955; the route was stopped in its pass 9 at the end
+of the working session, and its markers were not read.
 
 State
 =====
@@ -422,5 +437,5 @@ routed repair database; the four signal pins over 150 ps in the channel
 between banks 2 and 3 have no cure in it; of the stages after the route, only
 the swap stage's LVT reaches them. After it: swap, final and views, the partition's ``signoff run``,
 the top on those views, B0's ECO stages on both (whose route on r1's earlier
-partition stalled near 4,100 markers), the four sign-off runs, flat timing
+partition stalled near 4,000 markers), the four sign-off runs, flat timing
 and the other project checks, with ``runs/signoff.csv`` recorded anew.

@@ -123,8 +123,8 @@ last-violation stages now route to the router's own end (64 passes), and the par
 95 ps (commit f53d04f and the one after it); it is to run again on r1's routed repair database. The four signal pins
 over 150 ps lie in the channel between banks 2 and 3, where the cells cover 84% of the area and the legalizer found
 no room for their buffers near the drivers; that stage has no cure for them, and the cause is the channel's placement
-density. B0's stages, tried on r1's earlier partition, added or moved
-0.41% of instances with hold +3.7 ps, but their route stalled near 4,100 markers after eight passes (run record
+density (a soft placement blockage took the channel from 55.7% to 35.9% at global placement in a trial). B0's stages, tried on r1's earlier partition, added or moved
+0.41% of instances with hold +3.7 ps, but their route stalled near 4,000 markers, 3,955 after its ninth pass (run record
 *Macro checks with their 10% margin*). On h12's scripts (rebuilt as
 h12-again) and on r1's partition the margin leaves no bank or row-state pin failing (h12-again: setup +184.1 ps at
 SS, hold +3.9 ps at FF, 5 ps less than under the earlier constraints). The figures of this README, release 1.0's,
