@@ -15,6 +15,29 @@ if {[regexp {not found|unconstrained|missing set_|no clock|loop} $messages]} {
   error "constraints do not cover the design"
 }
 
+# Channel between banks 2 and 3
+# The tree, repair and hold stages put their buffers beside the nets that they
+# mend, and many of the nets between the gather unit and the banks cross this
+# channel: at 56% cell area after global placement it filled to 84% by the
+# routed stages, where the legalizer found no room for a buffer near its
+# driver and the router's last markers stayed. A soft blockage holds global
+# placement to 60% of the density target there (about 36% cell area), which
+# leaves the later stages their room.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set bank_box {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128" && [regexp {g_bank\D*(\d)} [$inst getName] -> bank]} {
+    dict set bank_box $bank [$inst getBBox]
+  }
+}
+set west [dict get $bank_box 2]
+set east [dict get $bank_box 3]
+set channel [list [expr {[$west xMax] / double($dbu)}] [expr {[$west yMin] / double($dbu)}] \
+                  [expr {[$east xMin] / double($dbu)}] [expr {[$west yMax] / double($dbu)}]]
+puts "Channel between banks 2 and 3: $channel (um), soft blockage at 60%"
+create_blockage -region $channel -max_density 60
+
 # Global placement
 set_global_routing_layer_adjustment M2-M6 0.25
 global_placement -timing_driven -routability_driven -density 0.70
