@@ -55,9 +55,9 @@ $(HEAD_STAMPS)/detail_route.hash: FORCE
 $(HEAD_STAMPS)/eco.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_head/eco_extract.tcl flow/sau_head/eco.tcl flow/vt_swap.tcl $(HEAD_BACK)
 $(HEAD_STAMPS)/hold.hash: FORCE
-	@flow/stamp.sh $@ flow/sau_head/route_hold.tcl flow/vt_swap.tcl flow/slew_repair.tcl $(HEAD_BACK)
+	@flow/stamp.sh $@ flow/sau_head/route_hold.tcl flow/eco_route.tcl flow/vt_swap.tcl flow/slew_repair.tcl $(HEAD_BACK)
 $(HEAD_STAMPS)/fix.hash: FORCE
-	@flow/stamp.sh $@ flow/sau_head/route_fix.tcl flow/route_markers.tcl flow/port_balance.tcl flow/port_tree.tcl flow/slew_repair.tcl $(HEAD_BACK)
+	@flow/stamp.sh $@ flow/sau_head/route_fix.tcl flow/eco_route.tcl flow/route_markers.tcl flow/port_balance.tcl flow/port_tree.tcl flow/slew_repair.tcl $(HEAD_BACK)
 $(HEAD_STAMPS)/swap.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_head/route_swap.tcl flow/slew_repair.tcl $(HEAD_BACK)
 $(HEAD_STAMPS)/final.hash: FORCE

@@ -71,14 +71,11 @@ routing_layers
 global_route -start_incremental
 
 # Transitions over 100 ps
-# B0's route lays every net again along its guides, and on h12 four nets came
-# out longer than the ECO had timed them (two OR4x1 outputs at 151 and 128 ps,
-# a 36 um net of a BUFx3 at 119 ps, a 24-load net at 112 ps). Their drivers
-# are sized up on B0's extracted wires, to 100 ps so that the route that
-# follows keeps them under 110 ps.
-# A sized cell's larger input loads its own driver (in the trial on t14,
-# _262_ from INVx4 to INVx8 took fill_data_q[40]/QN to 111.1 ps), so the
-# sizing runs again on what it changed, three rounds at most.
+# B0's route lays nets again along their guides, and a net can come out
+# longer than the ECO timed it. The drivers of slow nets are sized up on B0's
+# extracted wires, to 100 ps so that the route that follows keeps them under
+# 110 ps. A sized cell's larger input loads its own driver, so the sizing runs
+# again on what it changed, three rounds at most.
 set_max_transition 100 [current_design]
 for {set round 0} {$round < 3} {incr round} {
   foreach corner $corners {
@@ -87,10 +84,10 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # Slew buffers sized to their driver
-# A driver with no larger size gets a BUFx12f, whose input alone loads an
-# OAI22x1 over the limit (h12: three at 113 to 131 ps once routed). Each such
-# buffer takes the size with the lowest slew on its input and output nets,
-# its new output net carrying the wire of its half-perimeter.
+# A driver with no larger size gets a BUFx12f, whose input alone can load a
+# weak driver over the limit. Each such buffer takes the size with the lowest
+# slew on its input and output nets, its new output net carrying the wire of
+# its half-perimeter.
 set block [ord::get_db_block]
 set buffer_sizes {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
 foreach inst [get_cells -quiet -hierarchical *b0fix_slew_buffer*] {
@@ -116,11 +113,10 @@ read_sdc flow/b0/margins.sdc
 report_check_types -max_slew -violators -digits 1
 
 # Setup on B0's route
-# B0's route lays the top's input paths again. In a trial on t14 the path from
-# fill_data[107], four HB4 cells that A0 put in for hold, came out at -6.0 ps
-# at SS after B0's route, where the ECO had timed it at +8.0 ps without the new
-# wires. Paths within 10 ps of setup take LVT cells on B0's extraction, as in
-# the ECO, and the hold repair below keeps a setup margin of 0.
+# B0's route lays the top's input paths again, and a path that the ECO timed
+# without its new wires can lose setup there. Paths within 10 ps of setup take
+# LVT cells on B0's extraction, as in the ECO, and the hold repair below keeps
+# a setup margin of 0.
 source flow/vt_swap.tcl
 swap_thresholds [lindex $corners 0] 10 12
 report_worst_slack -max -digits 1
@@ -148,22 +144,16 @@ foreach inst [$block getInsts] {
 puts "b0_fix [$block getName]: cells added [llength $new_cells], resized [llength $resized_cells]"
 
 # Placement and routing
-# Only the new and resized cells move. Every signal net is routed again along
-# its guides, since a route that kept the other wires stopped with DRT-1231
-# in A0's repair stages.
+# Only the new and resized cells move, and the cells that they push aside.
 if {[llength $new_cells] || [llength $resized_cells]} {
   # Legalization by shifting within rows
-  # With every other cell locked, the placer's legalizer took two OR4x1 cells
-  # sized to OR4x2 in the softmax 16 and 18 um away (h12, fourth run: about 90%
-  # of the rows' width used there, gaps of 1 to 6 sites), and their OAI22x1
-  # drivers then read 133 and 160 ps on the routed wires. Freeing the unedited
-  # cells within 6 um of the edited ones still left cells 11 um from their
-  # places (fifth run, not routed: 230 cells moved), since that legalizer takes
-  # the nearest free sites for each cell in turn rather than the least movement.
-  # Each edited cell now takes the place that costs the least movement in all,
-  # its neighbours in the row pushed aside; the placer's legalizer, with every
-  # other cell locked, takes only a cell that finds no such place.
-  # Clock-tree cells, macros and physical cells stay where they are, as B0 keeps them.
+  # The placer's legalizer, with every other cell locked, takes the nearest
+  # free sites for each cell in turn, which in full rows can be many um from
+  # the cell's place and leaves its driver a long wire. Each edited cell takes
+  # the place that costs the least movement in all, its neighbours in the row
+  # pushed aside; the placer's legalizer takes only a cell that finds no such
+  # place. Clock-tree cells, macros and physical cells stay where they are, as
+  # B0 keeps them.
   set dbu [$block getDbUnitsPerMicron]
   set start {}
   foreach inst [$block getInsts] {
@@ -213,15 +203,8 @@ if {[llength $new_cells] || [llength $resized_cells]} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  # The router's own end (64 passes; it stops at the first pass with no
-  # marker left). On h12 the last five of 12 passes left 4, 4, 3, 3 and 2
-  # violations, still falling, the last two M2 spacings of a scan-enable net
-  # to bank 2's obstruction. A route that kept the other wires and took
-  # that net again stopped on DRT-1231 (an SE pin of u_gather without access),
-  # as A0's repair stages had, so the full route goes on instead. A stop at
-  # 20 passes, as before, left A0's last-violation route of r1 on 5 markers
-  # that stalled from pass 18 without the router's "stubborn tiles" pass,
-  # which had taken the last markers of h12-again's routes to 0.
+  # Every signal net is routed again along its guides, up to the router's own
+  # end of 64 passes (it stops at the first pass with no marker left).
   detailed_route \
     -output_drc $out/reports/5_fix_drc.rpt \
     -save_guide_updates \

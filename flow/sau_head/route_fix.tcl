@@ -3,6 +3,7 @@
 source flow/asap7_corners.tcl
 read_db build/sau_head/5_hold.odb
 source flow/asap7_settings.tcl
+source flow/eco_route.tcl
 file mkdir build/sau_head/reports build/sau_head/fix
 
 foreach corner $corners {
@@ -27,21 +28,14 @@ global_route -start_incremental
 # Port registers on the routed wires
 # The sign-off holds every port register within 55.6 ps of the mean clock
 # arrival of all registers. The tree stage aims at 15 ps on placement
-# parasitics, and the routed wires can take a leaf well past that: in r1 the
-# leaf clknet_leaf_74_clk_regs (u_gather's request and masked_request
-# registers) read 59.6 ps on this stage's input and 56.9 ps at the sign-off.
-# A port register more than 45 ps from the mean goes to a nearby register
-# clock net of its own branch within 30 um that is clocked nearer the mean, as
-# in the tree stage. Tried on r1's input to this stage: 13 registers moved,
-# worst 59.6 to 56.0 ps in this reading (the sign-off reads about 1.5 ps less),
-# 5 left over 45 ps (4 on clknet_leaf_84_clk_regs, with no such net near, which
-# the sign-off put 51.9 ps from its mean); the hold repair
-# below then put in 6 delay cells (hold +5.4 ps). No cell is added or moved. The
-# tree stage's move estimates the nets that it touches, which this session,
-# on the extraction, cannot (the estimator was never set up, and setting it
-# up over the extraction stops the later repairs with EST-0104); here the
-# touched nets keep their extracted wires, the new loads without a wire of
-# their own, until the route.
+# parasitics, and the routed wires can take a leaf well past that. A port
+# register more than 45 ps from the mean goes to a nearby register clock net of
+# its own branch within 30 um that is clocked nearer the mean, as in the tree
+# stage; no cell is added or moved. The tree stage's move estimates the nets
+# that it touches, which this session, on the extraction, cannot (setting the
+# estimator up over the extraction stops the later repairs with EST-0104), so
+# the estimator is turned off for the move: the touched nets keep their
+# extracted wires, the new loads without a wire of their own, until the route.
 source flow/port_balance.tcl
 source flow/port_tree.tcl
 rename est::estimate_parasitic_net ::fix_estimate_parasitic_net
@@ -69,18 +63,10 @@ report_port_offsets $register_pins $port_pins 45.0 "after the moves"
 
 # Transitions over 140 ps
 # The repair stage sizes a slow driver without looking at its own input, so a
-# large new size can slow the net in front of it (h11: place10418 to BUFx24
-# left its 78 um input net at 150.3 ps). Such a net's driver is sized up here.
-# A buffer that this sizing puts after a driver with no larger size takes the
-# slow wire, whose length the routed reading shows and the estimate does not:
-# in r1 one such BUFx12f after a hold delay cell drove 36 um over banks 3 and
-# 6 at 153.3 ps at the sign-off (157.4 ps here after the swap to LVT), and a
-# BUFx24 in LVT read 147.3 ps on the same wire. The buffer is a BUFx24 in LVT,
-# and its output net gets new guides. Where the buffer lands is the
-# legalizer's: in the channel between banks 2 and 3, which the cells fill to
-# 84%, it found room about 12 um from hold18917 (HB4xp67), whose output then
-# routed at 154.9 ps; set at the driver, the same buffer was legalized about
-# 15 um away and the one after u_softmax/_3635_ 22 um away, so it is not moved.
+# large new size can slow the net in front of it; such a net's driver is sized
+# up here. Where a driver has no larger size, a buffer takes the slow wire,
+# whose length the routed reading shows and the estimate does not: it is a
+# BUFx24 in LVT, and its output net gets new guides. The legalizer places it.
 source flow/slew_repair.tcl
 upsize_slow_drivers slow fix
 set slow_wire_nets {}
@@ -92,12 +78,11 @@ foreach inst [$block getInsts] {
     puts "fix_slew_buffer [$inst getName] BUFx24_ASAP7_75t_L on [$net getName]"
   }
 }
-# Clock pins to 95 ps, as in the repair stage: revision B0 holds every pin to
-# 110 ps and may not touch the clock tree. The sizing above leaves clock nets
-# alone, and in r1 wire12916/A, the end of a 35 um clock wire from a BUFx5,
-# read 148.8 ps on this stage's input and 153.4 ps after its route. The
-# driver is sized up, or a repeater goes halfway, as in the repair stage; the
-# port registers' offsets are read again after it.
+# Clock pins to 95 ps, as in the repair stage
+# Revision B0 holds every pin to 110 ps and may not touch the clock tree. The
+# sizing above leaves clock nets alone, so a slow clock pin gets a larger
+# driver or a repeater halfway, as in the repair stage, and the port
+# registers' offsets are read again after it.
 set_max_transition 95 [current_design]
 repair_clock_slew slow fix
 set_max_transition 140 [current_design]
@@ -128,10 +113,8 @@ foreach inst [$block getInsts] {
 puts "Cells added: [llength $new_cells]; cells resized: [llength $resized_cells]"
 
 # Placement and routing
-# Only the new and resized cells move. The touched nets get new guides and
-# every signal net is routed again along its guides, because a route that kept
-# the other wires stopped with DRT-1231 on two scan-enable pins (h11), as the
-# repair stage's had.
+# Only the new and resized cells move. The touched nets get new guides and are
+# routed along them; every other wire stays (flow/eco_route.tcl).
 if {[llength $new_cells] || [llength $resized_cells] || [dict size $moved_clock_nets]} {
   set locked {}
   foreach inst [$block getInsts] {
@@ -172,23 +155,7 @@ if {[llength $new_cells] || [llength $resized_cells] || [dict size $moved_clock_
     }
   }
   global_route -end_incremental -congestion_report_file build/sau_head/reports/5_fix_congestion.rpt
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  # The router's own end (64 passes; it stops at the first pass with no
-  # marker left). With -droute_end_iter 20 the route of r1 ended after pass 20
-  # on 5 markers, the same 5 after passes 18, 19 and 20, every one against a
-  # fixed shape (M3 wires beside the supply via stacks of the M5 straps at
-  # x 22.5 um, an M2 wire at bank 2's edge), and without a "stubborn tiles"
-  # pass. In h12-again's three routes such a pass, after stalled passes, took
-  # the last 32, 3 and 4 markers to 0. A route on the kept wires is no way out
-  # here: on r1's database it stopped with DRT-1231 in its first pass.
-  detailed_route \
-    -output_drc build/sau_head/reports/5_fix_drc.rpt \
-    -save_guide_updates \
-    -verbose 1
+  eco_detailed_route build/sau_head/reports/5_fix_drc.rpt build/sau_head/fix/route 8 -verbose 1
 }
 
 # A route that leaves a routing marker stops the stage; its database is kept

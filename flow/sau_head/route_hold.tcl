@@ -3,6 +3,7 @@
 source flow/asap7_corners.tcl
 read_db build/sau_head/5_eco.odb
 source flow/asap7_settings.tcl
+source flow/eco_route.tcl
 file mkdir build/sau_head/reports build/sau_head/hold
 
 # Extracted parasitics
@@ -198,21 +199,9 @@ if {[llength $new_cells] || [llength $resized_cells]} {
   }
   global_route -end_incremental -congestion_report_file build/sau_head/reports/5_hold_congestion.rpt
 
-  # Every other net routed again along its guides
-  # With the old wires kept, h10's ECO route stopped in its first pass with
-  # DRT-1231 at u_gather/staged_a[33]'s SE pin, as the top's and revision B0's
-  # routes had. Without old wires each pin is reached from its access points,
-  # as in the first route, and each net keeps its saved guides.
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route \
-    -droute_end_iter 12 \
-    -output_drc build/sau_head/reports/5_hold_drc.rpt \
-    -save_guide_updates \
-    -verbose 1
+  # The touched nets are routed along their new guides and every other wire
+  # stays (flow/eco_route.tcl), up to the router's own end of 64 passes.
+  eco_detailed_route build/sau_head/reports/5_hold_drc.rpt build/sau_head/hold/route 8 -verbose 1
 }
 
 name_port_nets

@@ -14,13 +14,14 @@ integration notes. The run records are in `runs/`.
 
 ## Status
 
-The constraints now carry the 10% of the two SRAM macros on their setup and hold checks as well as on their delays
-(commit efda10e; run record *Macro checks with their 10% margin*). Release 1.0 and every figure below were timed
-with the 10% on the macros' delays only, so that their setup and hold checks at the 1,177 bank and row-state pins of a
-partition were held to the Liberty's 50 ps, not the 55 ps that the specification budgets. **Neither revision is signed
-off under the present constraints.** A whole `make signoff` under them (run r1, from an empty build folder) was started on
-28 December; its partition's `signoff run` failed, and its last-violation stage has been changed twice since and
-is to run again (see Open below).
+**Not signed off under the present constraints: revision A0 at both levels and revision B0 at both levels.** The
+constraints now carry the 10% of the two SRAM macros on their setup and hold checks as well as on their delays (commit
+efda10e; run record *Macro checks with their 10% margin*). Under them, the A0 partition has run to a sign-off once
+(run r1) and failed it; the A0 top, both B0 levels, flat timing, the IR sum and the other project checks have not run
+under them. Each failing item stands in `signoff/pending` with its figure and cause. The last layout that finished
+and signed off is release 1.0 at commit 62395d2, timed with the 10% on the macros' delays only, so that their setup
+and hold checks at the 1,177 bank and row-state pins of a partition were held to the Liberty's 50 ps, not the 55 ps
+that the specification budgets. Its figures stand below, marked as such, until a newer layout signs off.
 
 The rest of this section is true of release 1.0 (commit cb0dc7d and the constraints before efda10e).
 
@@ -58,8 +59,8 @@ simulation on the netlists (2,495 checks, 0 unknown), SLVT 0% at both levels and
 cell area.
 
 A0's partition figures come from run h12 (scripts of commit 17c8bbb), the top's from t14 (the same scripts, on h12's
-views); B0's from the runs above. The table gives, for each target, the newest measured figure and its run. Every
-timing figure in it was measured without the 10% on the macros' checks.
+views); B0's from the runs above. The table gives, for each target, release 1.0's figure and its run: **every figure
+in it is release 1.0's, and every timing figure in it was measured without the 10% on the macros' checks.**
 
 | Target | Limit | A0, measured | Run | B0 (110 ps transition, 10 ps hold uncertainty) |
 |---|---|---|---|---|
@@ -112,25 +113,27 @@ One whole `make signoff` from a clean checkout at commit 62395d2 rebuilt all fou
 for all four and every project check passed.
 
 Open: the sign-off of both revisions at both levels under the present constraints, with the macros' 10% on their
-setup and hold checks. Run r1 rebuilds everything under them. Its partition reached its views (commit 2d8a9f2), and
-`signoff run` on it ended SIGNOFF FAIL: setup +18.1 ps and hold +6.7 ps passed, and so did 21 other checks, but 25
-router markers in one crowded spot between banks 2 and 3 (routing, LVS shorts, DRC), port skew 56.9 ps against
-55.55 ps on five registers of one clock leaf, and one transition of 153.3 ps against 150 ps on a 36 um wire over two
-banks failed. The last-violation stage, changed for these (commit 2d3959f), ran again on r1 and stopped on its
-marker guard: 5 markers after its 20 route passes, each against a supply via stack or bank 2's edge, with setup
-+0.5 ps, hold +4.1 ps, port registers 53.5 ps from the mean and five pins from 153.4 to 156.5 ps on its route. Both
-last-violation stages now route to the router's own end (64 passes), and the partition's also repairs clock pins to
-95 ps (commit f53d04f and the one after it); it is to run again on r1's routed repair database. The four signal pins
-over 150 ps lie in the channel between banks 2 and 3, where the cells cover 84% of the area and the legalizer found
-no room for their buffers near the drivers; that stage has no cure for them, and the cause is the channel's placement
-density (a soft placement blockage took the channel from 55.7% to 35.9% at global placement in a trial). B0's stages, tried on r1's earlier partition, added or moved
-0.41% of instances with hold +3.7 ps, but their route stalled near 4,000 markers, 3,955 after its ninth pass (run record
-*Macro checks with their 10% margin*). On h12's scripts (rebuilt as
-h12-again) and on r1's partition the margin leaves no bank or row-state pin failing (h12-again: setup +184.1 ps at
-SS, hold +3.9 ps at FF, 5 ps less than under the earlier constraints). The figures of this README, release 1.0's,
-stand until r1 or a run after it signs off. `signoff/pending` is empty: the
-failures above are still being worked (two runs of the last-violation stage so far), and none is a fault of the
-sign-off command. Weaknesses that stay, with their figures: flat timing
+setup and hold checks (run record *Macro checks with their 10% margin*).
+
+- Run r1 (a whole `make signoff` from an empty build folder, started on efda10e) is the newest layout that reached a
+  sign-off. Its partition (scripts of 2d8a9f2) ended SIGNOFF FAIL: setup +18.1 ps and hold +6.7 ps passed, and so
+  did 21 other checks, but 25 router markers in one crowded spot between banks 2 and 3 (routing, LVS shorts, DRC),
+  port skew 56.9 ps against 55.55 ps on five registers of one clock leaf, and one transition of 153.3 ps against
+  150 ps on a 36 um wire over two banks failed; each is a row of `signoff/pending`. The last-violation stage of
+  2d3959f, run on r1's routed repair database, stopped on its marker guard with 5 markers in the same place (setup
+  +0.5 ps, hold +4.1 ps, port registers 53.5 ps from the mean, five pins from 153.4 to 156.5 ps on its route). The
+  markers and the slow signal pins lie in the channel between banks 2 and 3, where the cells covered 84% of the area
+  and the legalizer found no room for buffers near their drivers. r1's build folder is gone with its machine.
+- Run r2 (started from an empty build folder on 0536b0a) places the partition with a soft placement blockage over
+  that channel, the cure of its density at its cause. Its routed repair and last-violation stages route only the
+  nets that they touch and keep every other wire (the incremental route that the run record describes), where r1's
+  routed every net again in 3 to 4 hours a stage.
+- B0's stages, tried on r1's failing partition, added or moved 0.41% of instances with hold +3.7 ps, but their
+  route was stopped at 3,955 markers after nine passes (`signoff/pending`). The A0 top, B0 at both levels, flat
+  timing, the IR sum and the other project checks have not run under the present constraints.
+
+On h12's scripts (rebuilt as h12-again) and on r1's partition the margin leaves no bank or row-state pin failing
+(h12-again: setup +184.1 ps at SS, hold +3.9 ps at FF, 5 ps less than under the earlier constraints). Weaknesses that stay, with their figures: flat timing
 of A0 leaves +1.4 ps of setup in function mode at SS, the least margin in the design; the functional bench leaves three
 mutants alive, in logic that this top never drives into a state where they act (run record *Bench, mutants and the
 project's own checks*); the sign-off runs the deck on a drawn sample of windows (46 of the partition's 230, 432 of the top's 2,158), not on the whole die; and one
@@ -150,7 +153,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD with 
 | `make synth-head`, `floorplan-head`, `pdn-head`, `scan-head`, `place-head`, `report-head` | the partition flow, stage by stage, each restarted when its inputs' content changes |
 | `make scan-enable-head`, `cts-head`, `route-head`, `eco-head`, `final-head`, `views-head` | the partition's back end: scan-enable tree, clock tree and repair, global and detailed route, the threshold swap on the routed layout, fill and GDS, and the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) |
 | `make check-head`, `test-check-head` | floorplan and scan targets on the placed partition, and the check seen failing on a moved pin |
-| `make hold-head`, `hold-top`, `fix-head`, `swap-head` | the repair stage on each level's routed layout (the partition's fixes clock-pin and signal transitions, then hold), and the partition's last-violation stage, each routing the level again along its guides; then the partition's threshold swap for the setup and transitions that the last route left, with no wire changed. The last-violation stage stops if its route leaves a routing marker (`make test-route-markers` shows the guard failing on a report with two markers and on a missing one) |
+| `make hold-head`, `hold-top`, `fix-head`, `swap-head` | the repair stage on each level's routed layout (the partition's fixes clock-pin and signal transitions, then hold), and the partition's last-violation stage (the partition's two route the nets that they touch and keep every other wire, the top's routes every net again along its guides); then the partition's threshold swap for the setup and transitions that the last route left, with no wire changed. The last-violation stage stops if its route leaves a routing marker (`make test-route-markers` shows the guard failing on a report with two markers and on a missing one) |
 | `make synth-top`, `floorplan-top`, `place-top`, `cts-top`, `route-top`, `eco-top`, `final-top`, `views-top` | the top flow with the partitions as blocks (a planned clock trunk, the tree stage ending with a hold repair in shift mode), to a merged GDS, and its hand-off views |
 | `make reset-xcheck`, `scan-shift`, `scan-shift-top`, `measure` | the four-state reset simulation, the scan shift simulations of the partition and of every top chain, and the SLVT, hold-buffer and channel measurements |
 | `make flat-timing`, `ir-sum` | flat timing of the top with its eight partitions at every corner and mode, and the two levels' static drops added |
