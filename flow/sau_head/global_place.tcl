@@ -20,9 +20,11 @@ if {[regexp {not found|unconstrained|missing set_|no clock|loop} $messages]} {
 # mend, and many of the nets between the gather unit and the banks cross this
 # channel: at 56% cell area after global placement it filled to 84% by the
 # routed stages, where the legalizer found no room for a buffer near its
-# driver and the router's last markers stayed. A soft blockage holds global
-# placement to 60% of the density target there (about 36% cell area), which
-# leaves the later stages their room.
+# driver and the router's last markers stayed. A partial placement blockage
+# (maximum density 60%) holds global placement to 60% of the density target
+# there (about 36% cell area), which leaves the later stages their room. It
+# serves global placement only and is taken away after it: the detailed placer
+# reads such a blockage as closed to cells.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set bank_box {}
@@ -35,12 +37,26 @@ set west [dict get $bank_box 2]
 set east [dict get $bank_box 3]
 set channel [list [expr {[$west xMax] / double($dbu)}] [expr {[$west yMin] / double($dbu)}] \
                   [expr {[$east xMin] / double($dbu)}] [expr {[$west yMax] / double($dbu)}]]
-puts "Channel between banks 2 and 3: $channel (um), soft blockage at 60%"
+puts "Channel between banks 2 and 3: $channel (um), placement blockage at 60%"
+set blockages_before [$block getBlockages]
 create_blockage -region $channel -max_density 60
+set channel_blockages {}
+foreach blockage [$block getBlockages] {
+  if {$blockage ni $blockages_before} {
+    lappend channel_blockages $blockage
+  }
+}
+if {[llength $channel_blockages] != 1} {
+  error "channel blockage not created ([llength $channel_blockages] new blockages)"
+}
 
 # Global placement
 set_global_routing_layer_adjustment M2-M6 0.25
 global_placement -timing_driven -routability_driven -density 0.70
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+puts "Channel blockage taken away; blockages left: [llength [$block getBlockages]]"
 
 # Tie cells
 # The kept hierarchy leaves constant inputs of the exp_base_change instances
