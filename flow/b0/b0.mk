@@ -20,9 +20,9 @@ $(B0_HEAD)/stamps/eco.hash: FORCE
 	@flow/stamp.sh $@ flow/b0/sau_head_eco.tcl $(B0_SESSION) flow/asap7_corners.tcl flow/asap7_settings.tcl \
 	  constraints/sau_head_func.sdc constraints/sau_head_shift.sdc
 $(B0_HEAD)/stamps/route.hash: FORCE
-	@flow/stamp.sh $@ flow/b0/route.tcl flow/b0/session.tcl
+	@flow/stamp.sh $@ flow/b0/route.tcl flow/eco_route.tcl flow/b0/session.tcl
 $(B0_HEAD)/stamps/fix.hash: FORCE
-	@flow/stamp.sh $@ flow/b0/route_fix.tcl flow/b0/shift_legalize.tcl $(B0_SESSION)
+	@flow/stamp.sh $@ flow/b0/route_fix.tcl flow/eco_route.tcl flow/b0/shift_legalize.tcl $(B0_SESSION)
 $(B0_HEAD)/stamps/swap.hash: FORCE
 	@flow/stamp.sh $@ flow/b0/swap_fix.tcl $(B0_SESSION)
 $(B0_HEAD)/stamps/final.hash: FORCE
@@ -33,9 +33,9 @@ $(B0_TOP)/stamps/eco.hash: FORCE
 	@flow/stamp.sh $@ flow/b0/sau_top_eco.tcl $(B0_SESSION) flow/sau_top/corners.tcl flow/sau_top/settings.tcl \
 	  flow/asap7_settings.tcl constraints/sau_top_func.sdc constraints/sau_top_shift.sdc
 $(B0_TOP)/stamps/route.hash: FORCE
-	@flow/stamp.sh $@ flow/b0/route.tcl flow/b0/session.tcl
+	@flow/stamp.sh $@ flow/b0/route.tcl flow/eco_route.tcl flow/b0/session.tcl
 $(B0_TOP)/stamps/fix.hash: FORCE
-	@flow/stamp.sh $@ flow/b0/route_fix.tcl flow/b0/shift_legalize.tcl $(B0_SESSION)
+	@flow/stamp.sh $@ flow/b0/route_fix.tcl flow/eco_route.tcl flow/b0/shift_legalize.tcl $(B0_SESSION)
 $(B0_TOP)/stamps/swap.hash: FORCE
 	@flow/stamp.sh $@ flow/b0/swap_fix.tcl $(B0_SESSION)
 $(B0_TOP)/stamps/views.hash: FORCE

@@ -1,6 +1,7 @@
 # Revision B0 detailed route, either level
 
 source flow/b0/session.tcl
+source flow/eco_route.tcl
 set out build/sau_${level}_b0
 set block [ord::get_db_block]
 
@@ -12,26 +13,11 @@ if {$level eq "head"} {
   set_routing_layers -signal M2-M7 -clock M6-M7
 }
 
-# Every net routed again along its guides
-# A0's wiring on h7 reads back with about 700 of the router's own markers,
-# spread over the partition and mostly far from the ECO. The router reworks
-# them in its repair iterations, and where an old wire ends on a pin at a
-# worker's edge, away from all of the pin's access points, it stops with
-# DRT-1231 (u_softmax/stage_sum[9]/SI, 30 um from the nearest changed cell).
-# Without old wires every pin is reached from its access points, as in A0's
-# own route. The guides are kept, so each net stays within its A0 guides.
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-# A0's limit of iterations at each level: 12 in the partition, 15 at the top
-detailed_route \
-  -droute_end_iter [expr {$level eq "head" ? 12 : 15}] \
-  -output_drc $out/reports/5_route_drc.rpt \
+# The nets that the ECO touched are routed along their new guides and every
+# other wire stays (flow/eco_route.tcl), up to the router's own end of 64
+# passes.
+eco_detailed_route $out/reports/5_route_drc.rpt $out/reports/5_route 8 \
   -output_maze $out/reports/5_route_maze.log \
-  -save_guide_updates \
   -verbose 1
 check_antennas
 

@@ -198,17 +198,9 @@ if {[llength $new_cells] || [llength $resized_cells]} {
     }
   }
   global_route -end_incremental -congestion_report_file $out/reports/5_fix_congestion.rpt
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  # Every signal net is routed again along its guides, up to the router's own
-  # end of 64 passes (it stops at the first pass with no marker left).
-  detailed_route \
-    -output_drc $out/reports/5_fix_drc.rpt \
-    -save_guide_updates \
-    -verbose 1
+  # The touched nets are routed along their new guides and every other wire
+  # stays (flow/eco_route.tcl), up to the router's own end of 64 passes.
+  eco_detailed_route $out/reports/5_fix_drc.rpt $out/reports/5_fix_route 8 -verbose 1
   set markers [routing_markers $out/reports/5_fix_drc.rpt]
   puts "b0_fix [$block getName]: $markers markers"
   if {$markers > 0} {
