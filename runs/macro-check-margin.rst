@@ -424,6 +424,98 @@ column between banks 2 and 3 that holds the crowded spot above. The route's
 count after pass 8 was 3,955; the route was stopped in its pass 9 at the end
 of the working session, and its markers were not read.
 
+Run r2: the channel kept open at placement
+==========================================
+
+r1's build folder was lost with its machine, so r1 could not go on from its
+routed repair database. The cure for the channel between banks 2 and 3 went
+into placement instead, and ``make signoff`` started again from an empty
+build folder in a fresh clone (run r2, 29 December, 14:35, openroad at 8
+threads for the partition).
+
+The placement change (commit 0536b0a, then 3e387fc): a partial placement
+blockage of maximum density 60% over the channel, x 17.26 to 30.22 um,
+y 35.86 to 119.86 um, taken from the bank instances' edges, for global
+placement only. On 0536b0a the blockage stayed in the database, and the
+detailed placer, which reads any blockage that is not soft as closed to
+cells, stopped with DPL-0036 on the cells that global placement had left
+there. From 3e387fc the script takes the blockage away after global
+placement, and r2 went on from that stage. Cell area in the boxes of the
+trial above (tap cells counted, macros not):
+
+.. code-block:: text
+
+                                        global placement   tree and repair   last-violation stage
+   channel between banks 2 and 3        36.0%              45.3%             46.0%
+   the markers' box of r1, y 52 to 66   37.0%              48.2%             48.9%   (r1: 84.3%)
+   channel between banks 0 and 1        60.8%              67.2%             67.4%
+   channel between banks 6 and 7        51.6%              59.9%             60.9%
+
+The readings at global placement are the trial's within 0.3 points.
+
+The routed stages: route only what they touch
+----------------------------------------------
+
+Up to commit 3e387fc the routed repair and last-violation stages destroyed
+every signal wire and routed the whole partition again along its guides,
+since a route that kept the other wires had stopped with DRT-1231 (a pin
+without an access point) on nets that the stage had not touched. That took
+3 h 31 min and 3 h 50 min in r1. Commit d04187f routes only the touched nets
+(new guides from the incremental global route) and keeps every other wire
+(``flow/eco_route.tcl``). Where the router stops with DRT-1231, the pin's net
+loses its wire too and the route starts again, up to eight times; any other
+error stops the stage. The router's own end of 64 passes stays, and the
+last-violation stage's marker guard with it. In r2 neither stage met
+DRT-1231. Commit 409a3ac makes B0's route and last-violation stages route in
+the same way.
+
+The partition in r2
+-------------------
+
+.. code-block:: text
+
+                                  r2                                r1
+   tree and repair                setup -1.6 ps, hold +17.2 ps      setup -2.0 ps, hold +16.1 ps
+   global route and repair        setup -38.3 ps, TNS -2.07 ns,     setup -143.4 ps, TNS -13.9 ns,
+                                  hold +16.7 ps, 0 overflow         hold -13.9 ps
+   detailed route                 47 min, 6 passes: 19,775 /        2 h 21 min, 1 marker left
+                                  4,338 / 3,580 / 152 / 3 / 0
+   extracted, then swap to LVT    setup -40.6 to +15.0 ps,          setup -146.5 to -52.1 ps,
+                                  hold +2.7 ps, 804 cells           hold -7.7 ps, 1,237 cells
+   routed repair stage            34 transition cells, 13 resized,  97 transition cells; 3 h 31 min,
+                                  2 hold cells; 115 nets routed,    29 markers left
+                                  6 passes (642 / 216 / 207 / 3 /
+                                  3 / 0), 36 min in all;
+                                  setup +13.8 ps, hold +6.2 ps
+   last-violation stage           3 port registers moved (worst     13 moved, 15 added, 9 resized;
+                                  48.3 to 39.0 ps from the mean),   3 h 50 min, 5 markers, rejected
+                                  nothing added or resized; 3 nets
+                                  routed, 5 passes (137 / 126 /
+                                  126 / 3 / 0), 26 min in all;
+                                  setup +14.2 ps, hold +6.1 ps
+   swap                           0 cells, 0 pins over 140 ps       56 cells
+
+The partition went from an empty build folder to its views in 2 h 40 min,
+the placement stage's restart included. In the last-violation stage's
+route, which touched 3 nets, the router read 137 markers after its first
+pass: the kept wires read back with markers of their own, as B0's routes
+had found on earlier layouts, and the router cleared them in its later
+passes.
+
+``signoff run signoff/sau_head.toml`` on r2's partition (a folder of its
+own, before its pending rows were taken away): every check passed but the
+record (wire length 358,063 um against release 1.0's 366,240, over 2%) and
+the pending rows themselves, under which nothing failed:
+
+.. code-block:: text
+
+   slack, corners     setup +14.2 ps at SS, hold +6.1 ps at FF, 45.90 mW
+   routing, lvs, drc  0 router markers; LVS passes; the deck passes on its 46 windows
+   clocks             port registers 35.7 ps from the mean at SS (limit 55.55),
+                      clock pin slew 32.0 ps at TT
+   electrical         worst 128.8 ps at u_softmax/_3557_/C (limit 150)
+   ir                 0.42% of drop
+
 State
 =====
 

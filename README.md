@@ -14,14 +14,17 @@ integration notes. The run records are in `runs/`.
 
 ## Status
 
-**Not signed off under the present constraints: revision A0 at both levels and revision B0 at both levels.** The
-constraints now carry the 10% of the two SRAM macros on their setup and hold checks as well as on their delays (commit
-efda10e; run record *Macro checks with their 10% margin*). Under them, the A0 partition has run to a sign-off once
-(run r1) and failed it; the A0 top, both B0 levels, flat timing, the IR sum and the other project checks have not run
-under them. Each failing item stands in `signoff/pending` with its figure and cause. The last layout that finished
-and signed off is release 1.0 at commit 62395d2, timed with the 10% on the macros' delays only, so that their setup
-and hold checks at the 1,177 bank and row-state pins of a partition were held to the Liberty's 50 ps, not the 55 ps
-that the specification budgets. Its figures stand below, marked as such, until a newer layout signs off.
+**Under the present constraints only the A0 partition is signed off; the A0 top and revision B0 at both levels
+are not.** The constraints now carry the 10% of the two SRAM macros on their setup and hold checks as well as on
+their delays (commit efda10e; run record *Macro checks with their 10% margin*). Under them, the A0 partition of run
+r2 (a whole `make signoff` from an empty build folder; partition scripts of commit d04187f) ends SIGNOFF PASS with
+27 checks: setup +14.2 ps at SS, hold +6.1 ps at FF, port registers 35.7 ps from the mean (limit 55.55 ps), worst
+transition 128.8 ps, 0 router and deck markers, 45.90 mW; its figures are recorded in `runs/signoff.csv`. The A0 top,
+both B0 levels, flat timing, the IR sum and the other project checks have not yet finished under the present
+constraints (see Open below). The last layout that finished and signed off at every level is release 1.0 at commit
+62395d2, timed with the 10% on the macros' delays only, so that their setup and hold checks at the 1,177 bank and
+row-state pins of a partition were held to the Liberty's 50 ps, not the 55 ps that the specification budgets. Its
+figures stand below, marked as such, until a newer layout signs off at every level.
 
 The rest of this section is true of release 1.0 (commit cb0dc7d and the constraints before efda10e).
 
@@ -112,32 +115,31 @@ hold-buffer and SLVT shares, flat timing, the IR sum, the scan shift simulations
 One whole `make signoff` from a clean checkout at commit 62395d2 rebuilt all four of these and ended with SIGNOFF PASS
 for all four and every project check passed.
 
-Open: the sign-off of both revisions at both levels under the present constraints, with the macros' 10% on their
-setup and hold checks (run record *Macro checks with their 10% margin*).
+Open: the sign-off of the A0 top and of revision B0 at both levels under the present constraints, with the macros'
+10% on their setup and hold checks (run record *Macro checks with their 10% margin*).
 
-- Run r1 (a whole `make signoff` from an empty build folder, started on efda10e) is the newest layout that reached a
-  sign-off. Its partition (scripts of 2d8a9f2) ended SIGNOFF FAIL: setup +18.1 ps and hold +6.7 ps passed, and so
-  did 21 other checks, but 25 router markers in one crowded spot between banks 2 and 3 (routing, LVS shorts, DRC),
-  port skew 56.9 ps against 55.55 ps on five registers of one clock leaf, and one transition of 153.3 ps against
-  150 ps on a 36 um wire over two banks failed; each is a row of `signoff/pending`. The last-violation stage of
-  2d3959f, run on r1's routed repair database, stopped on its marker guard with 5 markers in the same place (setup
-  +0.5 ps, hold +4.1 ps, port registers 53.5 ps from the mean, five pins from 153.4 to 156.5 ps on its route). The
-  markers and the slow signal pins lie in the channel between banks 2 and 3, where the cells covered 84% of the area
-  and the legalizer found no room for buffers near their drivers. r1's build folder is gone with its machine.
-- Run r2 (started from an empty build folder on 0536b0a) places the partition with a soft placement blockage over
-  that channel, the cure of its density at its cause. Its routed repair and last-violation stages route only the
-  nets that they touch and keep every other wire (the incremental route that the run record describes), where r1's
-  routed every net again in 3 to 4 hours a stage.
-- B0's stages, tried on r1's failing partition, added or moved 0.41% of instances with hold +3.7 ps, but their
-  route was stopped at 3,955 markers after nine passes (`signoff/pending`). The A0 top, B0 at both levels, flat
-  timing, the IR sum and the other project checks have not run under the present constraints.
+- Run r1 (a whole `make signoff` from an empty build folder, started on efda10e) ended with its partition failing
+  sign-off: 25 router markers, port skew 56.9 ps and one transition of 153.3 ps, all in or beside the channel
+  between banks 2 and 3, where the cells covered 84% of the area. r1's build folder is gone with its machine.
+- Run r2 (a whole `make signoff` from an empty build folder, started on 0536b0a; placement from 3e387fc, the
+  partition's routed stages and B0's on d04187f and 409a3ac) keeps that channel open at global placement with a
+  partial placement blockage (36% cell area there after global placement, 49% after the last-violation stage
+  where r1 had 84%), and its routed repair and last-violation stages route only the nets that they touch (36 and
+  26 minutes, where r1's full reroutes took 3 to 4 hours a stage). Its partition signs off (above). Its A0 top and
+  B0 partition were building at the end of the working session; B0's partition route, on the incremental route,
+  reached 0 markers after 7 passes. The B0 top, the four `signoff run --record`s of `make signoff`, flat timing,
+  the IR sum and the other project checks have not run under the present constraints. `signoff/pending` keeps
+  B0's row from r1 until B0's partition is signed off.
 
 On h12's scripts (rebuilt as h12-again) and on r1's partition the margin leaves no bank or row-state pin failing
-(h12-again: setup +184.1 ps at SS, hold +3.9 ps at FF, 5 ps less than under the earlier constraints). Weaknesses that stay, with their figures: flat timing
+(h12-again: setup +184.1 ps at SS, hold +3.9 ps at FF, 5 ps less than under the earlier constraints). 
+
+Weaknesses that stay, with their figures: flat timing
 of A0 leaves +1.4 ps of setup in function mode at SS, the least margin in the design; the functional bench leaves three
 mutants alive, in logic that this top never drives into a state where they act (run record *Bench, mutants and the
-project's own checks*); the sign-off runs the deck on a drawn sample of windows (46 of the partition's 230, 432 of the top's 2,158), not on the whole die; and one
-whole `make signoff` takes about 15 hours without stops, longer than one working session.
+project's own checks*); the sign-off runs the deck on a drawn sample of windows (46 of the partition's 230, 432 of the top's 2,158), not on the whole die; and a
+whole `make signoff` took about 15 hours without stops with full reroutes in the routed stages (release 1.0, r1);
+r2's partition, with the incremental routes, took 2 h 40 min to its views, and r2's whole run is not yet timed.
 
 ## Tools
 
