@@ -5,6 +5,7 @@ read_liberty -corner ss build/sau_top/sau_head_ss.lib
 read_liberty -corner ff build/sau_top/sau_head_ff.lib
 read_db build/sau_top/5_eco.odb
 source flow/sau_top/settings.tcl
+source flow/eco_route.tcl
 file mkdir build/sau_top/reports build/sau_top/hold
 
 # Extracted parasitics
@@ -371,23 +372,10 @@ if {[llength $new_cells] || [llength $resized_cells] || [llength $trimmed_nets]}
   }
   global_route -end_incremental -resistance_aware -congestion_report_file build/sau_top/reports/5_hold_congestion.rpt
 
-  # Every other net routed again along its guides
-  # With the old wires kept, t11's ECO route stopped in its third pass with
-  # DRT-1231 at g_slice[0]'s out_data[217] SI pin, where an old wire ends away
-  # from the pin's access points, as revision B0's partition route did. Without
-  # old wires each pin is reached from its access points, as in the first route,
-  # and each net keeps its saved guides.
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  # The touched nets are routed along their new guides and every other wire
+  # stays (flow/eco_route.tcl), up to the router's own end of 64 passes.
   set_routing_layers -signal M2-M7 -clock M6-M7
-  detailed_route \
-    -droute_end_iter 15 \
-    -output_drc build/sau_top/reports/5_hold_drc.rpt \
-    -save_guide_updates \
-    -verbose 1
+  eco_detailed_route build/sau_top/reports/5_hold_drc.rpt build/sau_top/hold/route 8 -verbose 1
 }
 
 name_port_nets

@@ -72,7 +72,7 @@ $(TOP_STAMPS)/route.hash: FORCE
 $(TOP_STAMPS)/eco.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_top/eco_extract.tcl flow/sau_top/eco.tcl flow/vt_swap.tcl $(TOP_LATE)
 $(TOP_STAMPS)/hold.hash: FORCE
-	@flow/stamp.sh $@ flow/sau_top/route_hold.tcl flow/port_balance.tcl flow/vt_swap.tcl $(TOP_LATE)
+	@flow/stamp.sh $@ flow/sau_top/route_hold.tcl flow/eco_route.tcl flow/port_balance.tcl flow/vt_swap.tcl $(TOP_LATE)
 $(TOP_STAMPS)/final.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_top/final.tcl flow/port_balance.tcl $(TOP_LATE)
 $(TOP_STAMPS)/gds.hash: FORCE

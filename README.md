@@ -155,7 +155,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD with 
 | `make synth-head`, `floorplan-head`, `pdn-head`, `scan-head`, `place-head`, `report-head` | the partition flow, stage by stage, each restarted when its inputs' content changes |
 | `make scan-enable-head`, `cts-head`, `route-head`, `eco-head`, `final-head`, `views-head` | the partition's back end: scan-enable tree, clock tree and repair, global and detailed route, the threshold swap on the routed layout, fill and GDS, and the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) |
 | `make check-head`, `test-check-head` | floorplan and scan targets on the placed partition, and the check seen failing on a moved pin |
-| `make hold-head`, `hold-top`, `fix-head`, `swap-head` | the repair stage on each level's routed layout (the partition's fixes clock-pin and signal transitions, then hold), and the partition's last-violation stage (the partition's two route the nets that they touch and keep every other wire, the top's routes every net again along its guides); then the partition's threshold swap for the setup and transitions that the last route left, with no wire changed. The last-violation stage stops if its route leaves a routing marker (`make test-route-markers` shows the guard failing on a report with two markers and on a missing one) |
+| `make hold-head`, `hold-top`, `fix-head`, `swap-head` | the repair stage on each level's routed layout (the partition's fixes clock-pin and signal transitions, then hold), and the partition's last-violation stage (the partition's two route the nets that they touch and keep every other wire, the top's too); then the partition's threshold swap for the setup and transitions that the last route left, with no wire changed. The last-violation stage stops if its route leaves a routing marker (`make test-route-markers` shows the guard failing on a report with two markers and on a missing one) |
 | `make synth-top`, `floorplan-top`, `place-top`, `cts-top`, `route-top`, `eco-top`, `final-top`, `views-top` | the top flow with the partitions as blocks (a planned clock trunk, the tree stage ending with a hold repair in shift mode), to a merged GDS, and its hand-off views |
 | `make reset-xcheck`, `scan-shift`, `scan-shift-top`, `measure` | the four-state reset simulation, the scan shift simulations of the partition and of every top chain, and the SLVT, hold-buffer and channel measurements |
 | `make flat-timing`, `ir-sum` | flat timing of the top with its eight partitions at every corner and mode, and the two levels' static drops added |
