@@ -55,6 +55,13 @@ follows.
        empty build folder; not signed off (run record *Macro checks with
        their 10% margin*).
      - same as above
+   * - r2
+     - The whole ``make signoff`` under the present constraints, from an
+       empty build folder, with the channel between banks 2 and 3 kept open
+       at global placement: the A0 partition signs off (SIGNOFF PASS); the
+       other levels have not yet (run record *Macro checks with their 10%
+       margin*).
+     - same as above
    * - h7, t8
      - The whole ``make signoff`` before the fixed outlines. Both levels
        ended SIGNOFF OPEN.

@@ -529,3 +529,14 @@ routing.
      - 6,517 (sign-off)
      - bank and row-state pins: setup +185.7 ps at SS, hold +24.3 ps at FF
      - Macro checks with their 10% margin
+   * - r2
+     - sau_head, revision A0, constraints with the macros' 10% on their checks
+     - views; ``make signoff`` from an empty build folder (placement from 3e387fc with the channel between banks 2 and 3 held to 36% cell area at global placement; routed stages on d04187f, routing only the touched nets); ``signoff run --record`` in a folder of its own: SIGNOFF PASS, 27 checks
+     - +14.2, sign-off (-38.3 at global route; -40.6 after the first route, +15.0 after the swap)
+     - 0 (sign-off)
+     - +6.1, sign-off
+     - 0 (global route)
+     - 0 router markers (first route: 6 passes, 47 min), deck passes
+     - 6,471.4 (sign-off)
+     - bank and row-state pins: setup +157.2 ps at SS, hold +16.6 ps at FF (``make bank-pins``)
+     - Macro checks with their 10% margin

@@ -516,6 +516,14 @@ the pending rows themselves, under which nothing failed:
    electrical         worst 128.8 ps at u_softmax/_3557_/C (limit 150)
    ir                 0.42% of drop
 
+With the rows taken away, ``signoff run signoff/sau_head.toml --record`` on
+the same build: **SIGNOFF PASS**, 27 checks passed (lock, frozen, antenna,
+rebuilt, levels, faults and record not applicable), and ``runs/signoff.csv``
+holds r2's partition figures. ``make bank-pins`` on its views: setup
++157.2 ps at SS (``g_bank[4]``, from ``u_drain/surv_rank[5]``), hold +16.6 ps
+at FF, no pin failing, the same 17 row-state ``wd_in`` pins without a check
+as above.
+
 State
 =====
 
