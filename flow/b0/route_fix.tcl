@@ -3,6 +3,7 @@
 set out build/sau_$::env(B0_LEVEL)_b0
 set ::env(B0_DB) $out/5_route.odb
 source flow/b0/session.tcl
+source flow/eco_route.tcl
 set block [ord::get_db_block]
 file mkdir $out/reports $out/fix
 
