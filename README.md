@@ -107,7 +107,8 @@ Closed: specification, reference model, RTL of both levels (frozen), the self-ch
 by level and mode, both levels' flows to a routed GDS with a threshold swap and repair stages on the routed layout,
 the fixed outlines, the planned size, the hand-off views of both revisions at both levels, the `make signoff` target,
 the flat-timing and IR-sum scripts, the scan shift simulations, the four-state reset simulation, the SLVT,
-hold-buffer, channel and untimed-net checks, and CI. Revision A0 signs off at both levels (SIGNOFF PASS, h12 and t14),
+hold-buffer, channel and untimed-net checks, and CI. Under the present constraints the A0 partition signs off (run
+r2, SIGNOFF PASS). Under the constraints before efda10e (release 1.0): revision A0 signs off at both levels (SIGNOFF PASS, h12 and t14),
 and on that pair flat timing, the IR sum, the scan shift simulations, the untimed-net check and the measurements pass.
 Revision B0 (the ECO, route, last-violation and threshold-swap stages on A0's routed databases) signs off at both
 levels (SIGNOFF PASS, B0 on h12 and B0 on t14), and on that pair every B0 project check passes: instances added or moved, fixed macros, clock trees and pins,
