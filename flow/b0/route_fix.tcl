@@ -3,7 +3,6 @@
 set out build/sau_$::env(B0_LEVEL)_b0
 set ::env(B0_DB) $out/5_route.odb
 source flow/b0/session.tcl
-source flow/eco_route.tcl
 set block [ord::get_db_block]
 file mkdir $out/reports $out/fix
 
@@ -199,9 +198,19 @@ if {[llength $new_cells] || [llength $resized_cells]} {
     }
   }
   global_route -end_incremental -congestion_report_file $out/reports/5_fix_congestion.rpt
-  # The touched nets are routed along their new guides and every other wire
-  # stays (flow/eco_route.tcl), up to the router's own end of 64 passes.
-  eco_detailed_route $out/reports/5_fix_drc.rpt $out/reports/5_fix_route 8 -verbose 1
+  # Every signal net is routed again along its guides, up to the router's own
+  # end of 64 passes (it stops at the first pass with no marker left). A route
+  # that kept the other wires lost the connections of thousands of nets
+  # ("pin not visited", checkConnectivity) and crashed in its first pass.
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route \
+    -output_drc $out/reports/5_fix_drc.rpt \
+    -save_guide_updates \
+    -verbose 1
   set markers [routing_markers $out/reports/5_fix_drc.rpt]
   puts "b0_fix [$block getName]: $markers markers"
   if {$markers > 0} {
