@@ -524,18 +524,50 @@ holds r2's partition figures. ``make bank-pins`` on its views: setup
 at FF, no pin failing, the same 17 row-state ``wd_in`` pins without a check
 as above.
 
+The top and B0 in r2
+--------------------
+
+``make signoff`` went on from the partition's views to the A0 top and the B0
+partition side by side (openroad at 4 threads each):
+
+.. code-block:: text
+
+   A0 top                         global route: setup +21.4 ps, hold +7.8 ps;
+                                  detailed route 58 min, 5 passes (7,122 / 873 /
+                                  395 / 4 / 0); extracted, then swap to LVT:
+                                  setup -74.7 to +19.0 ps, hold -49.5 ps, 139 cells;
+                                  routed repair stage: 445 cells added (243 hold
+                                  buffers, 56 input-hold cells), 1,014 nets routed
+                                  along new guides with the other wires kept
+                                  (commit 0be49fc), 440 markers after its first pass
+   B0 partition, ECO              0.17% of instances added or moved (58 added,
+                                  24 moved, 204 resized; limit 2%), clock tree
+                                  unchanged, setup +27.6 ps, hold +8.8 ps
+   B0 partition, route            609 nets, other wires kept: 48 min, 7 passes
+                                  (2,848 / 272 / 218 / 4 / 1 / 1 / 0)
+   B0 partition, last violations  15 cells added, 4 resized, 154 cells moved by
+                                  the shift legalization (farthest 2.17 um), 362
+                                  nets to route
+
+B0's last-violation stage on 409a3ac routed those 362 nets with the other
+wires kept. The router found thousands of nets whose pins its guides did not
+reach ("pin not visited", then 8,743 "checkConnectivity break" lines, scan
+enable and fill nets among them) and crashed with a segmentation fault in
+its first pass. The partition's two stages and B0's route stage, on the same
+code, had not met this. Its cause was not traced. Commit 5a7795b takes B0's last-violation
+stage back to routing every signal net along its guides, as it did when B0
+last signed off, and that route was running at the end of the working
+session: 20,424 markers after its first pass. The A0 top's routed repair
+stage was in its second pass. Neither has reached a sign-off.
+
 State
 =====
 
-Neither revision is signed off under the present constraints. No bank or
-row-state pin of the h12 layout's scripts or of r1's partition fails with
-the margin. r1's last-violation stage on 2d3959f ended on 5 routing markers,
-and its route read setup +0.5 ps, hold +4.1 ps, port registers 53.5 ps from
-the mean and five pins from 153.4 to 156.5 ps. The stage now routes to the
-router's own end and repairs clock pins to 95 ps, and is to run again on r1's
-routed repair database; the four signal pins over 150 ps in the channel
-between banks 2 and 3 have no cure in it; of the stages after the route, only
-the swap stage's LVT reaches them. After it: swap, final and views, the partition's ``signoff run``,
-the top on those views, B0's ECO stages on both (whose route on r1's earlier
-partition stalled near 4,000 markers), the four sign-off runs, flat timing
-and the other project checks, with ``runs/signoff.csv`` recorded anew.
+Under the present constraints the A0 partition is signed off (run r2,
+SIGNOFF PASS, 27 checks, its figures in ``runs/signoff.csv``), with no bank
+or row-state pin failing. The A0 top and the B0 partition of r2 were in their
+routed repair and last-violation stages at the end of the working session;
+the B0 top, the four ``signoff run --record``\ s of ``make signoff``, flat
+timing, the IR sum and the other project checks have not run under the
+present constraints. Every stage is stamped by its inputs' content, so
+``make signoff`` goes on from where r2 stopped.

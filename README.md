@@ -123,19 +123,24 @@ Open: the sign-off of the A0 top and of revision B0 at both levels under the pre
   sign-off: 25 router markers, port skew 56.9 ps and one transition of 153.3 ps, all in or beside the channel
   between banks 2 and 3, where the cells covered 84% of the area. r1's build folder is gone with its machine.
 - Run r2 (a whole `make signoff` from an empty build folder, started on 0536b0a; placement from 3e387fc, the
-  partition's routed stages and B0's on d04187f and 409a3ac) keeps that channel open at global placement with a
-  partial placement blockage (36% cell area there after global placement, 49% after the last-violation stage
-  where r1 had 84%), and its routed repair and last-violation stages route only the nets that they touch (36 and
-  26 minutes, where r1's full reroutes took 3 to 4 hours a stage). Its partition signs off (above). Its A0 top and
-  B0 partition were building at the end of the working session; B0's partition route, on the incremental route,
-  reached 0 markers after 7 passes. The B0 top, the four `signoff run --record`s of `make signoff`, flat timing,
-  the IR sum and the other project checks have not run under the present constraints. `signoff/pending` keeps
-  B0's row from r1 until B0's partition is signed off.
+  partition's routed stages on d04187f) keeps that channel open at global placement with a partial placement
+  blockage (36% cell area there after global placement, 49% after the last-violation stage where r1 had 84%), and
+  its routed repair and last-violation stages route only the nets that they touch (36 and 26 minutes, where r1's
+  full reroutes took 3 to 4 hours a stage). Its partition signs off (above).
+- r2's A0 top (on the partition's views; its routed repair stage routing only touched nets from 0be49fc) and B0
+  partition (ECO 0.17% added or moved; route of the touched nets 0 markers in 7 passes; last-violation stage routing
+  every net again from 5a7795b, after its route with kept wires crashed) were running at the end of the working
+  session. The B0 top, the four `signoff run --record`s of `make signoff`, flat timing, the IR sum and the other
+  project checks have not run under the present constraints. `signoff/pending` lists the three levels that are not
+  signed off, each as not finished.
 
-On h12's scripts (rebuilt as h12-again) and on r1's partition the margin leaves no bank or row-state pin failing
-(h12-again: setup +184.1 ps at SS, hold +3.9 ps at FF, 5 ps less than under the earlier constraints). 
+On h12's scripts (rebuilt as h12-again) and on r1's and r2's partitions the margin leaves no bank or row-state pin
+failing (h12-again: setup +184.1 ps at SS, hold +3.9 ps at FF, 5 ps less than under the earlier constraints; r2:
+setup +157.2 ps at SS, hold +16.6 ps at FF, `make bank-pins`).
 
-Weaknesses that stay, with their figures: flat timing
+Weaknesses that stay, with their figures: B0's last-violation stage crashed in r2 when it routed its 362 touched
+nets with the other wires kept (cause not traced), so it routes every net again, which takes the longest of B0's
+stages; flat timing
 of A0 leaves +1.4 ps of setup in function mode at SS, the least margin in the design; the functional bench leaves three
 mutants alive, in logic that this top never drives into a state where they act (run record *Bench, mutants and the
 project's own checks*); the sign-off runs the deck on a drawn sample of windows (46 of the partition's 230, 432 of the top's 2,158), not on the whole die; and a
