@@ -131,8 +131,9 @@ Open: the sign-off of the A0 top and of revision B0 at both levels under the pre
   partition (ECO 0.17% added or moved; route of the touched nets 0 markers in 7 passes; last-violation stage routing
   every net again from 5a7795b, after its route with kept wires crashed) were running at the end of the working
   session. The B0 top, the four `signoff run --record`s of `make signoff`, flat timing, the IR sum and the other
-  project checks have not run under the present constraints. `signoff/pending` lists the three levels that are not
-  signed off, each as not finished.
+  project checks have not run under the present constraints. `signoff/pending` is empty: no sign-off item of these three
+  levels has been read under the present constraints, and the sign-off takes a row for each failing item, not one
+  for a whole level; they are listed here as not signed off.
 
 On h12's scripts (rebuilt as h12-again) and on r1's and r2's partitions the margin leaves no bank or row-state pin
 failing (h12-again: setup +184.1 ps at SS, hold +3.9 ps at FF, 5 ps less than under the earlier constraints; r2:
