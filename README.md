@@ -26,7 +26,8 @@ constraints (see Open below). The last layout that finished and signed off at ev
 row-state pins of a partition were held to the Liberty's 50 ps, not the 55 ps that the specification budgets. Its
 figures stand below, marked as such, until a newer layout signs off at every level.
 
-The rest of this section is true of release 1.0 (commit cb0dc7d and the constraints before efda10e).
+The paragraphs and the table from here to the Closed list are true of release 1.0 (commit cb0dc7d and the constraints
+before efda10e).
 
 Release 1.0. Both revisions are signed off at both levels from one whole `make signoff` in a clean checkout, at commit
 62395d2 (started in a fresh clone with an empty build folder, resumed across working sessions; every stage is stamped
