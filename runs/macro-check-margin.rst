@@ -557,16 +557,28 @@ its first pass. The partition's two stages and B0's route stage, on the same
 code, had not met this. Its cause was not traced. Commit 5a7795b takes B0's last-violation
 stage back to routing every signal net along its guides, as it did when B0
 last signed off, and that route was running at the end of the working
-session: 20,424 markers after its first pass. The A0 top's routed repair
-stage was in its second pass. Neither has reached a sign-off.
+session. It reached 0 markers in 6 passes (20,424 / 4,500 / 3,796 / 154 /
+3 / 0). The stage's own reading after it: setup +20.3 ps, hold +8.5 ps. B0's
+threshold-swap stage then stopped on its guard with 22 pins over B0's 110 ps
+(setup +26.8 ps, hold +8.5 ps), most of them in ``u_softmax``, the worst
+``u_softmax/_3477_/B`` at 155.5 ps and ``u_softmax/_3473_/Y`` at 153.0 ps:
+the full reroute lays those nets longer than the stage's repair timed them.
+
+The A0 top's routed repair stage routed its 1,014 touched nets with the other
+wires kept to 0 markers in 4 passes (440 / 194 / 196 / 0; its first pass
+over 20 minutes at 4 threads). On its own extraction: setup -18.2 ps
+(TNS -21.9 ps), hold +3.1 ps, port registers -24.9 to +35.0 ps from the mean.
+The final stage's report read setup -0.7 ps. The top reached its views; its
+sign-off run had not ended when the working session stopped.
 
 State
 =====
 
 Under the present constraints the A0 partition is signed off (run r2,
 SIGNOFF PASS, 27 checks, its figures in ``runs/signoff.csv``), with no bank
-or row-state pin failing. The A0 top and the B0 partition of r2 were in their
-routed repair and last-violation stages at the end of the working session;
+or row-state pin failing. r2's A0 top reached its views (setup -0.7 ps in its
+final report); r2's B0 partition stopped in its swap stage with 22 pins over
+110 ps;
 the B0 top, the four ``signoff run --record``\ s of ``make signoff``, flat
 timing, the IR sum and the other project checks have not run under the
 present constraints. Every stage is stamped by its inputs' content, so
