@@ -568,16 +568,21 @@ The A0 top's routed repair stage routed its 1,014 touched nets with the other
 wires kept to 0 markers in 4 passes (440 / 194 / 196 / 0; its first pass
 over 20 minutes at 4 threads). On its own extraction: setup -18.2 ps
 (TNS -21.9 ps), hold +3.1 ps, port registers -24.9 to +35.0 ps from the mean.
-The final stage's report read setup -0.7 ps. The top reached its views; its
-sign-off run had not ended when the working session stopped.
+The final stage's report read setup -0.7 ps. The top reached its views.
+``signoff run signoff/sau_top.toml`` on them without the deck and the
+front-end checks (``--only``, a folder of its own): 15 checks passed, slack
+failed: setup -8.2 ps at SS in function mode on 1 of 15,896 endpoints,
+``fill_data[94]`` to ``fill_data_q[94]``, a fill input whose path holds the
+delay cells that the stage puts in for hold at FF; routing, LVS, clocks and
+electrical passed.
 
 State
 =====
 
 Under the present constraints the A0 partition is signed off (run r2,
 SIGNOFF PASS, 27 checks, its figures in ``runs/signoff.csv``), with no bank
-or row-state pin failing. r2's A0 top reached its views (setup -0.7 ps in its
-final report); r2's B0 partition stopped in its swap stage with 22 pins over
+or row-state pin failing. r2's A0 top reached its views and fails setup by
+8.2 ps on one fill input in a sign-off run without the deck; r2's B0 partition stopped in its swap stage with 22 pins over
 110 ps;
 the B0 top, the four ``signoff run --record``\ s of ``make signoff``, flat
 timing, the IR sum and the other project checks have not run under the

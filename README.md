@@ -129,14 +129,15 @@ Open: the sign-off of the A0 top and of revision B0 at both levels under the pre
   its routed repair and last-violation stages route only the nets that they touch (36 and 26 minutes, where r1's
   full reroutes took 3 to 4 hours a stage). Its partition signs off (above).
 - r2's A0 top (on the partition's views; its routed repair stage routing only touched nets from 0be49fc, 0 markers
-  in 4 passes) reached its views, with setup -0.7 ps in its final report; its sign-off had not run to an end. r2's
+  in 4 passes) reached its views; a sign-off run without the deck passed 15 checks and failed only slack: setup -8.2 ps at SS on one
+  endpoint, `fill_data[94]` to `fill_data_q[94]`, a `signoff/pending` row. r2's
   B0 partition (ECO 0.17% added or moved; route of the touched nets 0 markers in 7 passes; last-violation stage
   routing every net again from 5a7795b, after its route with kept wires crashed) stopped in its threshold-swap
   stage with 22 pins over B0's 110 ps, worst 155.5 ps in `u_softmax`, laid longer by the full reroute.
   The B0 top, the four `signoff run --record`s of `make signoff`, flat timing, the IR sum and the other
-  project checks have not run under the present constraints. `signoff/pending` is empty: no sign-off item of these three
-  levels has been read under the present constraints, and the sign-off takes a row for each failing item, not one
-  for a whole level; they are listed here as not signed off.
+  project checks have not run under the present constraints. `signoff/pending` holds the top's slack row; no other sign-off
+  item of these levels has been read under the present constraints, and the sign-off takes a row for each failing
+  item, not one for a whole level, so they are listed here as not signed off.
 
 On h12's scripts (rebuilt as h12-again) and on r1's and r2's partitions the margin leaves no bank or row-state pin
 failing (h12-again: setup +184.1 ps at SS, hold +3.9 ps at FF, 5 ps less than under the earlier constraints; r2:
