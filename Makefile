@@ -239,35 +239,75 @@ include flow/b0/b0_project.mk
 # checks and then B0's. Each branch is a make of its own at -j1, so that no
 # stage runs beside another of the same level, and the top is made after the
 # partition's views exist, since its abstract rule reads which views exist
-# when the makefile is read. Every run and check runs; one that fails adds a
-# line to build/signoff.failed, and the target fails at the end if that file
-# is not empty. Each sign-off run writes its figures to runs/signoff.csv.
+# when the makefile is read.
+#
+# Every build, run and check that can run runs, and one that fails adds a line
+# to build/signoff.failed; the target fails at the end if that file is not
+# empty. A level whose build fails is not signed off, and neither are the
+# levels and checks built from it: each is listed as not run, since the build
+# folder could still hold an earlier build's results. A level built here
+# leaves build/signoff.built.NAME. A sign-off run counts as passed only where
+# its last line is SIGNOFF PASS: SIGNOFF OPEN (every failed check under a row
+# of signoff/pending) exits 0 but is not signed off, and is listed with its
+# failed checks. Each sign-off run writes its figures to runs/signoff.csv and
+# its output to build/signoff_NAME.log.
 SIGNOFF_FAILED = build/signoff.failed
-.PHONY: signoff signoff-a0-top signoff-b0-head signoff-b0-top signoff-runs signoff-top-b0-run signoff-checks
+SIGNOFF_BUILT = build/signoff.built
+
+# $(call signoff_build,NAME,make arguments,levels it is built from)
+define signoff_build
+	@missing=""; for level in $(3); do test -e $(SIGNOFF_BUILT).$$level || missing="$$missing $$level"; done; \
+	if [ -n "$$missing" ]; then \
+	  echo "$(1): not run, since$$missing failed or did not run" | tee -a $(SIGNOFF_FAILED); \
+	elif $(MAKE) $(2); then \
+	  touch $(SIGNOFF_BUILT).$(1); \
+	else \
+	  echo "$(1): failed (make $(2))" | tee -a $(SIGNOFF_FAILED); \
+	fi
+endef
+
+# $(call signoff_level,NAME,jobs)
+define signoff_level
+	@if [ ! -e $(SIGNOFF_BUILT).$(1) ]; then \
+	  echo "signoff run $(1): not run, since the level was not built" | tee -a $(SIGNOFF_FAILED); \
+	else \
+	  signoff run signoff/$(1).toml -j $(2) --record > build/signoff_$(1).log 2>&1; status=$$?; \
+	  cat build/signoff_$(1).log; \
+	  verdict=$$(grep -E '^ *SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' build/signoff_$(1).log | tail -n 1 | sed 's/^ *//'); \
+	  case "$$verdict" in \
+	    "SIGNOFF PASS"*) ;; \
+	    *) echo "signoff run $(1): $${verdict:-no verdict} (exit $$status)" >> $(SIGNOFF_FAILED); \
+	       grep -E '^ *(FAIL|OPEN) ' build/signoff_$(1).log | sed 's/^/    /' >> $(SIGNOFF_FAILED) || true;; \
+	  esac; \
+	fi
+endef
+
+.PHONY: signoff signoff-a0-head signoff-a0-top signoff-b0-head signoff-b0-top signoff-runs signoff-top-b0-run signoff-checks
 signoff:
-	mkdir -p build && : > $(SIGNOFF_FAILED)
-	$(MAKE) -j1 final-head views-head
+	mkdir -p build && : > $(SIGNOFF_FAILED) && rm -f $(SIGNOFF_BUILT).*
+	$(MAKE) -j1 signoff-a0-head
 	$(MAKE) -j2 signoff-a0-top signoff-b0-head
 	$(MAKE) -j2 signoff-b0-top signoff-runs
 	$(MAKE) -j2 signoff-top-b0-run signoff-checks
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "make signoff: every sign-off run and project check passed"
+signoff-a0-head:
+	$(call signoff_build,sau_head,-j1 final-head views-head,)
 signoff-a0-top:
-	$(MAKE) -j1 final-top views-top
+	$(call signoff_build,sau_top,-j1 final-top views-top,sau_head)
 signoff-b0-head:
-	$(MAKE) -j1 b0-head
+	$(call signoff_build,sau_head_b0,-j1 b0-head,sau_head)
 signoff-b0-top:
-	$(MAKE) -j1 b0-top
+	$(call signoff_build,sau_top_b0,-j1 b0-top,sau_top sau_head_b0)
 signoff-runs:
-	signoff run signoff/sau_head.toml -j 8 --record || echo "signoff run sau_head" >> $(SIGNOFF_FAILED)
-	signoff run signoff/sau_top.toml -j 8 --record || echo "signoff run sau_top" >> $(SIGNOFF_FAILED)
-	signoff run signoff/sau_head_b0.toml -j 8 --record || echo "signoff run sau_head_b0" >> $(SIGNOFF_FAILED)
+	$(call signoff_level,sau_head,8)
+	$(call signoff_level,sau_top,8)
+	$(call signoff_level,sau_head_b0,8)
 signoff-top-b0-run:
-	signoff run signoff/sau_top_b0.toml -j 6 --record || echo "signoff run sau_top_b0" >> $(SIGNOFF_FAILED)
+	$(call signoff_level,sau_top_b0,6)
 signoff-checks:
-	$(MAKE) -j1 -k measure flat-timing test-flat-summary bank-pins test-bank-pins test-route-markers ir-sum scan-shift scan-shift-top reset-xcheck untimed-nets \
-	  || echo "A0 project checks" >> $(SIGNOFF_FAILED)
-	$(MAKE) -j1 -k b0-checks b0-test-checks b0-project-checks || echo "B0 checks" >> $(SIGNOFF_FAILED)
+	$(call signoff_build,a0-project-checks,-j1 -k measure flat-timing test-flat-summary bank-pins test-bank-pins test-route-markers ir-sum scan-shift scan-shift-top reset-xcheck untimed-nets,sau_head sau_top)
+	$(call signoff_build,b0-checks,-j1 -k b0-checks b0-test-checks b0-project-checks,sau_head_b0 sau_top_b0)
 
 # Landing checks, run by .ci/run
 .PHONY: ci

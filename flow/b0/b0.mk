@@ -22,7 +22,7 @@ $(B0_HEAD)/stamps/eco.hash: FORCE
 $(B0_HEAD)/stamps/route.hash: FORCE
 	@flow/stamp.sh $@ flow/b0/route.tcl flow/eco_route.tcl flow/b0/session.tcl
 $(B0_HEAD)/stamps/fix.hash: FORCE
-	@flow/stamp.sh $@ flow/b0/route_fix.tcl flow/b0/shift_legalize.tcl $(B0_SESSION)
+	@flow/stamp.sh $@ flow/b0/route_fix.tcl flow/b0/shift_legalize.tcl flow/eco_route.tcl $(B0_SESSION)
 $(B0_HEAD)/stamps/swap.hash: FORCE
 	@flow/stamp.sh $@ flow/b0/swap_fix.tcl $(B0_SESSION)
 $(B0_HEAD)/stamps/final.hash: FORCE
@@ -35,7 +35,7 @@ $(B0_TOP)/stamps/eco.hash: FORCE
 $(B0_TOP)/stamps/route.hash: FORCE
 	@flow/stamp.sh $@ flow/b0/route.tcl flow/eco_route.tcl flow/b0/session.tcl
 $(B0_TOP)/stamps/fix.hash: FORCE
-	@flow/stamp.sh $@ flow/b0/route_fix.tcl flow/b0/shift_legalize.tcl $(B0_SESSION)
+	@flow/stamp.sh $@ flow/b0/route_fix.tcl flow/b0/shift_legalize.tcl flow/eco_route.tcl $(B0_SESSION)
 $(B0_TOP)/stamps/swap.hash: FORCE
 	@flow/stamp.sh $@ flow/b0/swap_fix.tcl $(B0_SESSION)
 $(B0_TOP)/stamps/views.hash: FORCE

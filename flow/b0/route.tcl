@@ -30,3 +30,12 @@ if {$markers > 0} {
   error "$markers routing markers left in [$block getName]"
 }
 write_db $out/5_route.odb
+
+# Extraction for the last-violation stage, made after the database is written:
+# an extraction reorders the wires in the session's database, and a route
+# after it in the same session, or a database written after it, would start
+# from those wires.
+file mkdir $out/route
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/route/route.spef

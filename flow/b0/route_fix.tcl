@@ -6,11 +6,12 @@ source flow/b0/session.tcl
 set block [ord::get_db_block]
 file mkdir $out/reports $out/fix
 
-# Extraction of B0's own route
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/fix/route.spef
-read_parasitics $out/fix/route.spef
+# Extraction of B0's own route, which the route stage made after writing its
+# database. The session does not extract before its own route: an extraction
+# reorders the database's wires, and the router, keeping the other wires,
+# then read thousands of nets as broken.
+source flow/eco_route.tcl
+read_parasitics $out/route/route.spef
 read_mode func
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -198,19 +199,10 @@ if {[llength $new_cells] || [llength $resized_cells]} {
     }
   }
   global_route -end_incremental -congestion_report_file $out/reports/5_fix_congestion.rpt
-  # Every signal net is routed again along its guides, up to the router's own
-  # end of 64 passes (it stops at the first pass with no marker left). A route
-  # that kept the other wires lost the connections of thousands of nets
-  # ("pin not visited", checkConnectivity) and crashed in its first pass.
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  detailed_route \
-    -output_drc $out/reports/5_fix_drc.rpt \
-    -save_guide_updates \
-    -verbose 1
+  # The touched nets are routed along their new guides and every other wire
+  # stays (flow/eco_route.tcl), up to the router's own end of 64 passes. The
+  # untouched nets keep the wires on which the repair above was timed.
+  eco_detailed_route $out/reports/5_fix_drc.rpt $out/reports/5_fix 8 -verbose 1
   set markers [routing_markers $out/reports/5_fix_drc.rpt]
   puts "b0_fix [$block getName]: $markers markers"
   if {$markers > 0} {

@@ -1,15 +1,16 @@
 # Revision B0 transition repair without wire changes, on the routed database, either level
 #
 # The last-violation stage sizes drivers on B0's extraction to 100 ps and then
-# lays every net again, and some wires come out longer than those that it
-# sized on: on h12 (sixth run of that stage) four B1 pins in the gather unit
-# read 112.8 to 115.7 ps after its route, where every pin had been under
-# 100 ps on the extraction before it. A further route would lay the nets again
-# once more. RVT, LVT and SLVT cells share their outline and pins, so here the
-# driver of each net over the limit takes the next faster threshold voltage,
-# RVT to LVT and then LVT to SLVT, with no placement or routing change. Clock
-# nets are left alone, as B0 keeps the clock tree. The stage stops if a pin
-# stays over the limit or if setup or hold fails at a corner after the swap.
+# routes the nets that it touched, and a new wire can come out longer than the
+# estimate that it sized on, leaving a pin over 110 ps. A further route would
+# lay those nets again. RVT, LVT and SLVT cells share their outline and pins,
+# so here the driver of each net over the limit takes the next faster
+# threshold voltage, RVT to LVT and then LVT to SLVT, with no placement or
+# routing change. Clock nets are left alone, as B0 keeps the clock tree. The
+# stage writes its database in every case; the pins left over the limit, with
+# setup and hold after the swap, go to reports/5_swap_left.rpt and the log,
+# and the sign-off judges them, so that a miss here does not keep the levels
+# built on this one from their sign-off.
 #
 # Function mode only: a session holds one mode's constraints, the sign-off
 # times shift mode too, and the swapped cells are combinational drivers off
@@ -72,14 +73,20 @@ foreach corner $corners {
 report_check_types -max_slew -max_capacitance -violators -digits 1
 
 set left 0
+set report [open $out/reports/5_swap_left.rpt w]
 foreach corner $corners {
-  set left [expr {$left + [dict size [slew_failures $corner]]}]
+  dict for {pin slew} [slew_failures $corner] {
+    puts $report [format "%s %s %.1f ps" $corner $pin $slew]
+    incr left
+  }
 }
 set setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
 set hold [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
-puts [format "b0_swap after: setup %.1f ps, hold %.1f ps, %d pins over the limit" $setup $hold $left]
+set summary [format "setup %.1f ps, hold %.1f ps, %d pins over the limit" $setup $hold $left]
+puts $report "after the swap: $summary"
+close $report
+puts "b0_swap after: $summary"
 if {$left > 0 || $setup < 0 || $hold < 0} {
-  write_db $out/5_swap_rejected.odb
-  error "transition swap left $left pins over the limit, setup $setup ps, hold $hold ps"
+  puts "b0_swap: misses left for the sign-off, listed in $out/reports/5_swap_left.rpt"
 }
 write_db $out/5_swap.odb

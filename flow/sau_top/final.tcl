@@ -3,7 +3,7 @@
 source flow/sau_top/corners.tcl
 read_liberty -corner ss build/sau_top/sau_head_ss.lib
 read_liberty -corner ff build/sau_top/sau_head_ff.lib
-read_db build/sau_top/5_hold.odb
+read_db build/sau_top/5_swap.odb
 source flow/sau_top/settings.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
@@ -30,6 +30,9 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef build/sau_top/6_final.spef
 read_spef -corner ss build/sau_top/6_final.spef
 read_spef -corner ff build/sau_top/6_final.spef
+# The SDC again on the extracted wires: its port budgets count from the clock
+# arrivals, which it read above on the unextracted tree.
+read_sdc $::env(TOP_SDC)
 
 # Timing
 report_partition_clocks $views

@@ -29,7 +29,7 @@ HEAD_ODB ?= $(lastword $(wildcard build/sau_head/2_pdn.odb build/sau_head/3_plac
 HEAD_TREE = $(if $(or $(filter 3,$(words $(HEAD_VIEW_FILES))),$(filter-out %/2_pdn.odb %/3_place.odb,$(HEAD_ODB))),1,0)
 HEAD_GDS = $(wildcard build/sau_head/6_final.gds)
 
-.PHONY: abstract-top synth-top floorplan-top place-top cts-top route-top eco-top hold-top final-top clean-top
+.PHONY: abstract-top synth-top floorplan-top place-top cts-top route-top eco-top hold-top swap-top final-top clean-top
 
 FORCE:
 
@@ -73,6 +73,8 @@ $(TOP_STAMPS)/eco.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_top/eco_extract.tcl flow/sau_top/eco.tcl flow/vt_swap.tcl $(TOP_LATE)
 $(TOP_STAMPS)/hold.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_top/route_hold.tcl flow/eco_route.tcl flow/port_balance.tcl flow/vt_swap.tcl $(TOP_LATE)
+$(TOP_STAMPS)/swap.hash: FORCE
+	@flow/stamp.sh $@ flow/sau_top/route_swap.tcl flow/slew_repair.tcl $(TOP_LATE)
 $(TOP_STAMPS)/final.hash: FORCE
 	@flow/stamp.sh $@ flow/sau_top/final.tcl flow/port_balance.tcl $(TOP_LATE)
 $(TOP_STAMPS)/gds.hash: FORCE
@@ -180,10 +182,17 @@ $(TOP)/5_hold.odb: $(TOP)/5_eco.odb $(TOP_STAMPS)/hold.hash
 
 hold-top: $(TOP)/5_hold.odb
 
+# Setup by threshold swap on the routed repair stage's extraction, no wire change
+$(TOP)/5_swap.odb: $(TOP)/5_hold.odb $(TOP_STAMPS)/swap.hash
+	$(TOP_OPENROAD) flow/sau_top/route_swap.tcl > $(TOP)/logs/5_swap.log 2>&1 \
+	  || (tail -20 $(TOP)/logs/5_swap.log; exit 1)
+
+swap-top: $(TOP)/5_swap.odb
+
 # Final database and GDS
 # Without a routed partition GDS, sau_head stays an empty cell of its LEF size.
 # The memories inside the partition have no layout in the kit.
-$(TOP)/6_final.odb: $(TOP)/5_hold.odb $(TOP_STAMPS)/final.hash
+$(TOP)/6_final.odb: $(TOP)/5_swap.odb $(TOP_STAMPS)/final.hash
 	$(TOP_OPENROAD) flow/sau_top/final.tcl > $(TOP)/logs/6_final.log 2>&1 \
 	  || (tail -20 $(TOP)/logs/6_final.log; exit 1)
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP_STAMPS)/gds.hash
