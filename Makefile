@@ -231,8 +231,8 @@ include flow/b0/b0_project.mk
 
 # Sign-off
 # A0's partition is built first: A0's top and B0's partition both start from
-# it, and they build side by side (A0's top at 4 threads and about 13 GB, B0's
-# partition at 4 threads and 10 for its last-violation route, about 20 GB).
+# it, and they build side by side (A0's top at 8 threads and about 13 GB, B0's
+# partition at 4 threads and 6 for its last-violation route).
 # B0's top then builds beside the sign-off runs of A0's partition, A0's top and
 # B0's partition, one after another in that order, since a top's levels check
 # reads its partition's run. Last, B0's top is signed off beside A0's project

@@ -59,10 +59,10 @@ $(B0_HEAD)/5_route.odb: $(B0_HEAD)/5_eco_shift.odb $(B0_HEAD)/stamps/route.hash
 	@$(B0_MEMORY)
 	B0_LEVEL=head B0_DB=$(B0_HEAD)/5_eco_shift.odb $(B0_OPENROAD) flow/b0/route.tcl > $(B0_HEAD)/logs/5_route.log 2>&1 \
 	  || (tail -20 $(B0_HEAD)/logs/5_route.log; exit 1)
-# Last violations on B0's own extraction, at 10 threads
+# Last violations on B0's own extraction, at 6 threads
 $(B0_HEAD)/5_fix.odb: $(B0_HEAD)/5_route.odb $(B0_HEAD)/stamps/fix.hash
 	@$(B0_MEMORY)
-	B0_LEVEL=head B0_THREADS=10 $(B0_OPENROAD) flow/b0/route_fix.tcl > $(B0_HEAD)/logs/5_fix.log 2>&1 \
+	B0_LEVEL=head B0_THREADS=6 $(B0_OPENROAD) flow/b0/route_fix.tcl > $(B0_HEAD)/logs/5_fix.log 2>&1 \
 	  || (tail -20 $(B0_HEAD)/logs/5_fix.log; exit 1)
 # Pins that the last route left over the limit: threshold swap of their drivers, no wire change
 $(B0_HEAD)/5_swap.odb: $(B0_HEAD)/5_fix.odb $(B0_HEAD)/stamps/swap.hash

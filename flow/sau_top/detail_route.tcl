@@ -1,7 +1,7 @@
 # sau_top detailed route on M2 to M7
 
 read_db build/sau_top/5_groute.odb
-set_thread_count 4
+set_thread_count 8
 file mkdir build/sau_top/reports
 
 # The clock keeps to M6 and M7 as in the global route. The partition's route

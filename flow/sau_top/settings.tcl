@@ -1,7 +1,7 @@
 # Top session settings once the design is loaded
 
 source flow/asap7_settings.tcl
-set_thread_count 4
+set_thread_count 8
 
 # Power mesh layers
 # The platform leaves M8 and M9 without resistance, which stops the grid's drop analysis (PSM-0021).

@@ -8,7 +8,7 @@ TOP_RTL = rtl/common/sau_clock_gate.sv rtl/common/sau_reset_sync.sv rtl/common/s
           $(sort $(wildcard rtl/top/*.sv))
 TOP_SDC = constraints/sau_top_func.sdc
 TOP_COMMON = flow/asap7_views.tcl flow/asap7_settings.tcl flow/sau_top/settings.tcl $(TOP_SDC)
-TOP_OPENROAD = TOP_SDC=$(TOP_SDC) openroad -exit -no_init -threads 4
+TOP_OPENROAD = TOP_SDC=$(TOP_SDC) openroad -exit -no_init -threads 8
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 TOP_LATE = flow/sau_top/corners.tcl flow/sau_top/clock_balance.tcl flow/asap7_settings.tcl flow/sau_top/settings.tcl \
