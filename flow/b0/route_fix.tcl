@@ -7,9 +7,11 @@ set block [ord::get_db_block]
 file mkdir $out/reports $out/fix
 
 # Extraction of B0's own route, which the route stage made after writing its
-# database. The session does not extract before its own route: an extraction
-# reorders the database's wires, and the router, keeping the other wires,
-# then read thousands of nets as broken.
+# database. The session does not extract before its own route: on the routed
+# partition, an extraction in the session followed by a route of 21 nets with
+# the other wires kept left 794,980 markers after a third of the router's
+# first pass, where the same route without the extraction left 73 (run record
+# "B0 route with kept wires, and make signoff by level").
 source flow/eco_route.tcl
 read_parasitics $out/route/route.spef
 read_mode func

@@ -168,11 +168,12 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD with 
 | `make check-head`, `test-check-head` | floorplan and scan targets on the placed partition, and the check seen failing on a moved pin |
 | `make hold-head`, `hold-top`, `fix-head`, `swap-head` | the repair stage on each level's routed layout (the partition's fixes clock-pin and signal transitions, then hold), and the partition's last-violation stage (the partition's two route the nets that they touch and keep every other wire, the top's too); then the partition's threshold swap for the setup and transitions that the last route left, with no wire changed. The last-violation stage stops if its route leaves a routing marker (`make test-route-markers` shows the guard failing on a report with two markers and on a missing one) |
 | `make synth-top`, `floorplan-top`, `place-top`, `cts-top`, `route-top`, `eco-top`, `final-top`, `views-top` | the top flow with the partitions as blocks (a planned clock trunk, the tree stage ending with a hold repair in shift mode), to a merged GDS, and its hand-off views |
+| `make swap-top` | the top's threshold swap after its routed repair stage: on the extracted wires, RVT to LVT cells along paths with less than 15 ps of setup at SS, each swap kept only where hold through the cell keeps 5 ps; no wire changes |
 | `make reset-xcheck`, `scan-shift`, `scan-shift-top`, `measure` | the four-state reset simulation, the scan shift simulations of the partition and of every top chain, and the SLVT, hold-buffer and channel measurements |
 | `make flat-timing`, `ir-sum` | flat timing of the top with its eight partitions at every corner and mode, and the two levels' static drops added |
 | `make untimed-nets` | the nets that the flow's timer leaves without a transition, on each level's final database |
 | `make bank-pins`, `test-bank-pins`, `test-flat-summary` | a report of the partition's macro input pins (worst setup and hold path, failing and unchecked pins) from its views at SS and FF; `BANK_SDC` names other constraint files. The tests show the report stopping on constraints without a clock and the flat timing table failing a report without its macro pin section |
 | `make b0-head`, `b0-top`, `b0-worklist`, `b0-checks`, `b0-test-checks`, `b0-project-checks`, `b0-signoff` | revision B0 from A0's routed databases: the ECO, route, last-violation and final stages with the hand-off views of both levels, the work list on A0, the B0 checks and their failing cases, B0's flat timing, IR sum, scan shift, netlist reset simulation and measurements, and B0's sign-off |
-| `make signoff` | A0 at both levels to GDS, then B0 from A0's routed databases, with `signoff run` on all four and every project check: A0's top and B0's partition build side by side; B0's top builds beside the sign-off runs of A0's partition, A0's top and B0's partition; B0's top is signed off beside A0's and then B0's project checks. It fails at the end if any run or check failed |
+| `make signoff` | A0 at both levels to GDS, then B0 from A0's routed databases, with `signoff run --record` on all four and every project check: A0's top and B0's partition build side by side; B0's top builds beside the sign-off runs of A0's partition, A0's top and B0's partition; B0's top is signed off beside A0's and then B0's project checks. A level whose build fails is listed in `build/signoff.failed`, and the sign-off runs and checks that need it are listed there as not run, while the rest go on. A sign-off run counts as passed only on `SIGNOFF PASS`; any other verdict (`SIGNOFF OPEN` too, which exits 0) is listed with its failed and open checks. The target fails at the end if the list is not empty |
 
 Results go to `build/`, which is never committed.
