@@ -62,6 +62,13 @@ follows.
        other levels have not yet (run record *Macro checks with their 10%
        margin*).
      - same as above
+   * - r3
+     - The partition's stages and then ``make signoff`` from an empty build
+       folder, after the change to ``make signoff`` and to B0's
+       last-violation route: the A0 partition again with r2's figures; the
+       other levels had not finished (run record *B0 route with kept wires,
+       and make signoff by level*).
+     - same as above
    * - h7, t8
      - The whole ``make signoff`` before the fixed outlines. Both levels
        ended SIGNOFF OPEN.

@@ -19,7 +19,12 @@ are not.** The constraints now carry the 10% of the two SRAM macros on their set
 their delays (commit efda10e; run record *Macro checks with their 10% margin*). Under them, the A0 partition of run
 r2 (a whole `make signoff` from an empty build folder; partition scripts of commit d04187f) ends SIGNOFF PASS with
 27 checks: setup +14.2 ps at SS, hold +6.1 ps at FF, port registers 35.7 ps from the mean (limit 55.55 ps), worst
-transition 128.8 ps, 0 router and deck markers, 45.90 mW; its figures are recorded in `runs/signoff.csv`. The A0 top,
+transition 128.8 ps, 0 router and deck markers, 45.90 mW; its figures are recorded in `runs/signoff.csv`. Run r3
+(commits ae37111 and 69377aa, run record *B0 route with kept wires, and make signoff by level*) rebuilt that
+partition with the same figures. In `runs/signoff.csv` only the `sau_head` rows are r2's; the `sau_head_b0`,
+`sau_top` and `sau_top_b0` rows are still release 1.0's (layouts of 62395d2, timed without the macros' 10% on their
+checks), which the present flow does not rebuild, and they stand until a `signoff run --record` of those levels
+replaces them. The A0 top,
 both B0 levels, flat timing, the IR sum and the other project checks have not yet finished under the present
 constraints (see Open below). The last layout that finished and signed off at every level is release 1.0 at commit
 62395d2, timed with the 10% on the macros' delays only, so that their setup and hold checks at the 1,177 bank and
@@ -134,8 +139,20 @@ Open: the sign-off of the A0 top and of revision B0 at both levels under the pre
   B0 partition (ECO 0.17% added or moved; route of the touched nets 0 markers in 7 passes; last-violation stage
   routing every net again from 5a7795b, after its route with kept wires crashed) stopped in its threshold-swap
   stage with 22 pins over B0's 110 ps, worst 155.5 ps in `u_softmax`, laid longer by the full reroute.
+  `make signoff` stopped with that stage, so no `signoff run` of any level ran in r2 after the partition's own.
   The B0 top, the four `signoff run --record`s of `make signoff`, flat timing, the IR sum and the other
-  project checks have not run under the present constraints. `signoff/pending` holds the top's slack row; no other sign-off
+  project checks have not run under the present constraints.
+- `make signoff` now builds each level in a target of its own: a level that fails to build is listed in
+  `build/signoff.failed` with the runs and checks that need it as not run, and the rest go on; only `SIGNOFF PASS`
+  counts as passed. B0's swap stage writes its database in every case and lists pins left over 110 ps for the
+  sign-off to judge. B0's last-violation stage reads its route stage's extraction and routes only its touched nets
+  with the other wires kept: in a test on the routed partition, an extraction in the session before such a route
+  left 794,980 router markers after 30% of the first pass, and 73 without it. The top has a new threshold-swap
+  stage (`make swap-top`) for r2's -8.2 ps. None of these has yet been shown on a finished B0 partition or A0 top.
+- Run r3 (`make signoff` on 69377aa after the partition's stages on ae37111) rebuilt the A0 partition with r2's
+  figures (setup +14.2 ps, hold +6.1 ps in its last stage's report; B0's ECO on it again 0.17% added or moved);
+  B0's route and the A0 top's detailed route were running at the end of the working session, and r3's sign-off
+  runs of `make signoff` had not started. `signoff/pending` holds the top's slack row; no other sign-off
   item of these levels has been read under the present constraints, and the sign-off takes a row for each failing
   item, not one for a whole level, so they are listed here as not signed off.
 
@@ -143,9 +160,9 @@ On h12's scripts (rebuilt as h12-again) and on r1's and r2's partitions the marg
 failing (h12-again: setup +184.1 ps at SS, hold +3.9 ps at FF, 5 ps less than under the earlier constraints; r2:
 setup +157.2 ps at SS, hold +16.6 ps at FF, `make bank-pins`).
 
-Weaknesses that stay, with their figures: B0's last-violation stage crashed in r2 when it routed its 362 touched
-nets with the other wires kept (cause not traced), so it routes every net again, which takes the longest of B0's
-stages; flat timing
+Weaknesses that stay, with their figures: B0's last-violation stage routes its touched nets with the other wires
+kept on the route stage's extraction, which the test above supports but no finished B0 run has yet shown (r2's
+stage, extracting in its own session first, crashed in that route); flat timing
 of A0 leaves +1.4 ps of setup in function mode at SS, the least margin in the design; the functional bench leaves three
 mutants alive, in logic that this top never drives into a state where they act (run record *Bench, mutants and the
 project's own checks*); the sign-off runs the deck on a drawn sample of windows (46 of the partition's 230, 432 of the top's 2,158), not on the whole die; and a
