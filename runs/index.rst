@@ -542,12 +542,12 @@ routing.
      - Macro checks with their 10% margin
    * - r3
      - sau_head, revision A0, and B0's ECO on it, constraints with the macros' 10% on their checks
-     - views (``make final-head views-head`` on ae37111 from an empty build folder, then ``make signoff`` on 69377aa); B0 partition in its route stage and A0 top in detailed route at the end of the working session
-     - +14.2, the last-violation stage's report (as r2)
-     - 0
-     - +6.1, the last-violation stage's report (as r2)
+     - views (``make final-head views-head`` on ae37111 from an empty build folder, then ``make signoff`` on 69377aa); ``signoff run`` in a folder of its own: SIGNOFF PASS, 28 checks. B0 partition in its route stage and A0 top in detailed route at the end of the working session
+     - +14.2, sign-off (as r2)
+     - 0 (sign-off)
+     - +6.1, sign-off (as r2)
      - not read
-     - 0 router markers after the last-violation stage
-     - not read
+     - 0 router markers, deck passes
+     - 6,471.4 (sign-off)
      - B0 ECO 0.17% added or moved, setup +27.6 ps, hold +8.8 ps
      - B0 route with kept wires, and make signoff by level

@@ -115,11 +115,20 @@ took about twice r2's 36 and 26 minutes on this machine; the partition's
 first detailed route took 94 minutes where r2's took 47.
 
 ``signoff run signoff/sau_head.toml -j 2`` on r3's partition, in a folder of
-its own (its verdict is given under *State* below): size, structure, grid,
-design, LVS, equivalence, placement, crossings, macros, electrical,
-parasitics, slack, corners, power, coverage, routing, exceptions, clocks,
-constrained, sdc, bench, ir and gatesim passed; the clean clone has no locked
-limits beside it, so its lock check is not applicable there.
+its own (1 h 34 min, beside the A0 top and B0 builds):
+
+.. code-block:: text
+
+   SIGNOFF PASS sau_head: 28 passed; not applicable: lock, frozen, antenna,
+   rebuilt, levels, faults
+   setup_slack_ns=0.01415 hold_slack_ns=0.006071 power_mw=45.905
+   cell_area_um2=6471.4 wire_length_um=3.5806e+05 timed_endpoints=24752
+
+These are r2's recorded figures, and the record check passed (15 of 15
+items). The deck ran on 46 of the die's 230 windows. The mutants check
+passed with the two survivors that it names in ``rtl/head/bank_queue.sv`` and
+``rtl/head/softmax.sv``. The clean clone has no locked limits beside it, so
+its lock check is not applicable there.
 
 B0 partition and A0 top
 -----------------------
@@ -134,8 +143,8 @@ The A0 top, with the new swap stage, was in its first detailed route.
 State
 =====
 
-r3 was still running when this record was written. The A0 partition's
-figures equal r2's. The B0 partition, the A0 top with its new swap stage, the
+r3 was still running when this record was written. Its A0 partition signs
+off (SIGNOFF PASS, 28 checks) with r2's figures. The B0 partition, the A0 top with its new swap stage, the
 B0 top, the four ``signoff run --record``\ s of ``make signoff`` and the
 project checks had not finished, so it is not yet shown that B0's
 last-violation stage routes its touched nets with kept wires without a crash,

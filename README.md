@@ -21,7 +21,7 @@ r2 (a whole `make signoff` from an empty build folder; partition scripts of comm
 27 checks: setup +14.2 ps at SS, hold +6.1 ps at FF, port registers 35.7 ps from the mean (limit 55.55 ps), worst
 transition 128.8 ps, 0 router and deck markers, 45.90 mW; its figures are recorded in `runs/signoff.csv`. Run r3
 (commits ae37111 and 69377aa, run record *B0 route with kept wires, and make signoff by level*) rebuilt that
-partition with the same figures. In `runs/signoff.csv` only the `sau_head` rows are r2's; the `sau_head_b0`,
+partition, which signs off again with the same figures (SIGNOFF PASS, 28 checks). In `runs/signoff.csv` only the `sau_head` rows are r2's; the `sau_head_b0`,
 `sau_top` and `sau_top_b0` rows are still release 1.0's (layouts of 62395d2, timed without the macros' 10% on their
 checks), which the present flow does not rebuild, and they stand until a `signoff run --record` of those levels
 replaces them. The A0 top,
@@ -150,7 +150,8 @@ Open: the sign-off of the A0 top and of revision B0 at both levels under the pre
   left 794,980 router markers after 30% of the first pass, and 73 without it. The top has a new threshold-swap
   stage (`make swap-top`) for r2's -8.2 ps. None of these has yet been shown on a finished B0 partition or A0 top.
 - Run r3 (`make signoff` on 69377aa after the partition's stages on ae37111) rebuilt the A0 partition with r2's
-  figures (setup +14.2 ps, hold +6.1 ps in its last stage's report; B0's ECO on it again 0.17% added or moved);
+  figures; `signoff run signoff/sau_head.toml` on it in a folder of its own: SIGNOFF PASS, 28 checks, setup
+  +14.15 ps, hold +6.07 ps, 45.905 mW. B0's ECO on it: again 0.17% added or moved;
   B0's route and the A0 top's detailed route were running at the end of the working session, and r3's sign-off
   runs of `make signoff` had not started. `signoff/pending` holds the top's slack row; no other sign-off
   item of these levels has been read under the present constraints, and the sign-off takes a row for each failing
