@@ -282,31 +282,38 @@ define signoff_level
 	fi
 endef
 
-.PHONY: signoff signoff-a0-head signoff-a0-top signoff-b0-head signoff-b0-top signoff-runs signoff-top-b0-run signoff-checks
+.PHONY: signoff signoff-levels signoff-a0-head signoff-a0-top signoff-b0-head signoff-b0-top
+.PHONY: signoff-run-sau_head signoff-run-sau_top signoff-run-sau_head_b0 signoff-run-sau_top_b0
+.PHONY: signoff-checks-a0 signoff-checks-b0
+# Each level's sign-off run and checks start as soon as the levels that they
+# read are built: A0's top and B0's partition build side by side after A0's
+# partition, and B0's top after both, beside the sign-off runs of the others.
 signoff:
 	mkdir -p build && : > $(SIGNOFF_FAILED) && rm -f $(SIGNOFF_BUILT).*
-	$(MAKE) -j1 signoff-a0-head
-	$(MAKE) -j2 signoff-a0-top signoff-b0-head
-	$(MAKE) -j2 signoff-b0-top signoff-runs
-	$(MAKE) -j2 signoff-top-b0-run signoff-checks
+	$(MAKE) -j8 signoff-levels
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 	@echo "make signoff: every sign-off run and project check passed"
+signoff-levels: signoff-run-sau_head signoff-run-sau_top signoff-run-sau_head_b0 signoff-run-sau_top_b0 \
+    signoff-checks-a0 signoff-checks-b0
 signoff-a0-head:
 	$(call signoff_build,sau_head,-j1 final-head views-head,)
-signoff-a0-top:
+signoff-a0-top: signoff-a0-head
 	$(call signoff_build,sau_top,-j1 final-top views-top,sau_head)
-signoff-b0-head:
+signoff-b0-head: signoff-a0-head
 	$(call signoff_build,sau_head_b0,-j1 b0-head,sau_head)
-signoff-b0-top:
+signoff-b0-top: signoff-a0-top signoff-b0-head
 	$(call signoff_build,sau_top_b0,-j1 b0-top,sau_top sau_head_b0)
-signoff-runs:
-	$(call signoff_level,sau_head,8)
-	$(call signoff_level,sau_top,8)
-	$(call signoff_level,sau_head_b0,8)
-signoff-top-b0-run:
-	$(call signoff_level,sau_top_b0,6)
-signoff-checks:
+signoff-run-sau_head: signoff-a0-head
+	$(call signoff_level,sau_head,3)
+signoff-run-sau_top: signoff-a0-top
+	$(call signoff_level,sau_top,3)
+signoff-run-sau_head_b0: signoff-b0-head
+	$(call signoff_level,sau_head_b0,3)
+signoff-run-sau_top_b0: signoff-b0-top
+	$(call signoff_level,sau_top_b0,4)
+signoff-checks-a0: signoff-a0-head signoff-a0-top
 	$(call signoff_build,a0-project-checks,-j1 -k measure flat-timing test-flat-summary bank-pins test-bank-pins test-route-markers ir-sum scan-shift scan-shift-top reset-xcheck untimed-nets,sau_head sau_top)
+signoff-checks-b0: signoff-b0-head signoff-b0-top signoff-checks-a0
 	$(call signoff_build,b0-checks,-j1 -k b0-checks b0-test-checks b0-project-checks,sau_head_b0 sau_top_b0)
 
 # Landing checks, run by .ci/run

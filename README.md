@@ -192,6 +192,6 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD with 
 | `make untimed-nets` | the nets that the flow's timer leaves without a transition, on each level's final database |
 | `make bank-pins`, `test-bank-pins`, `test-flat-summary` | a report of the partition's macro input pins (worst setup and hold path, failing and unchecked pins) from its views at SS and FF; `BANK_SDC` names other constraint files. The tests show the report stopping on constraints without a clock and the flat timing table failing a report without its macro pin section |
 | `make b0-head`, `b0-top`, `b0-worklist`, `b0-checks`, `b0-test-checks`, `b0-project-checks`, `b0-signoff` | revision B0 from A0's routed databases: the ECO, route, last-violation and final stages with the hand-off views of both levels, the work list on A0, the B0 checks and their failing cases, B0's flat timing, IR sum, scan shift, netlist reset simulation and measurements, and B0's sign-off |
-| `make signoff` | A0 at both levels to GDS, then B0 from A0's routed databases, with `signoff run --record` on all four and every project check: A0's top and B0's partition build side by side; B0's top builds beside the sign-off runs of A0's partition, A0's top and B0's partition; B0's top is signed off beside A0's and then B0's project checks. A level whose build fails is listed in `build/signoff.failed`, and the sign-off runs and checks that need it are listed there as not run, while the rest go on. A sign-off run counts as passed only on `SIGNOFF PASS`; any other verdict (`SIGNOFF OPEN` too, which exits 0) is listed with its failed and open checks. The target fails at the end if the list is not empty |
+| `make signoff` | A0 at both levels to GDS, then B0 from A0's routed databases, with `signoff run --record` on all four and every project check: each level's `signoff run --record` and project checks start as soon as the levels that they read are built: A0's top, B0's partition and A0's partition's sign-off run side by side, and B0's top beside the sign-off runs of A0's top and B0's partition. A level whose build fails is listed in `build/signoff.failed`, and the sign-off runs and checks that need it are listed there as not run, while the rest go on. A sign-off run counts as passed only on `SIGNOFF PASS`; any other verdict (`SIGNOFF OPEN` too, which exits 0) is listed with its failed and open checks. The target fails at the end if the list is not empty |
 
 Results go to `build/`, which is never committed.
