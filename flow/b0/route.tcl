@@ -15,10 +15,12 @@ if {$level eq "head"} {
 
 # The nets that the ECO touched are routed along their new guides and every
 # other wire stays (flow/eco_route.tcl), up to the router's own end of 64
-# passes.
+# passes, on the partition within A0's abstract (flow/b0/session.tcl).
+set blockages [block_outside_a0]
 eco_detailed_route $out/reports/5_route_drc.rpt $out/reports/5_route 8 \
   -output_maze $out/reports/5_route_maze.log \
   -verbose 1
+unblock $blockages
 check_antennas
 
 # A route with markers left is kept under another name for a look, never as the stage's result.

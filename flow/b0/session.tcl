@@ -78,3 +78,81 @@ proc routing_markers {report} {
   close $file
   return [regexp -all -line {^violation type:} $text]
 }
+
+# Routing within A0's abstract
+# The top is laid out around A0's abstract of the partition, whose
+# obstruction on each layer covers what A0 drew there, and B0's abstract must
+# lie within it (flow/b0/abstract_check.py). A net that B0 routes again can
+# leave that area: in run r4 a route of B0's touched nets laid a wire of
+# u_topk_array/net7072 to x = 93.372 um, past A0's 93.371, and the check
+# failed. On the partition, the parts of the die outside A0's obstruction on
+# each routing layer are blocked while B0 routes, and the blockages are
+# removed again before the database is written. At the top, B0 keeps the
+# die, and nothing is blocked.
+proc block_outside_a0 {} {
+  global level
+  if {$level ne "head"} {
+    return {}
+  }
+  set lef build/sau_head/views/sau_head.lef
+  if {![file readable $lef]} {
+    error "A0's abstract $lef missing"
+  }
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  if {![regexp {\n  OBS\n(.*?)\n  END\n} $text -> obs]} {
+    error "$lef: no OBS"
+  }
+  set boxes {}
+  set layer ""
+  foreach line [split $obs "\n"] {
+    set words [string map {";" ""} [string trim $line]]
+    if {[lindex $words 0] eq "LAYER"} {
+      set layer [lindex $words 1]
+    } elseif {[lindex $words 0] eq "RECT" && $layer ne ""} {
+      lassign [lrange $words 1 4] x1 y1 x2 y2
+      if {[dict exists $boxes $layer]} {
+        lassign [dict get $boxes $layer] bx1 by1 bx2 by2
+        dict set boxes $layer [list [expr {min($bx1, $x1)}] [expr {min($by1, $y1)}] \
+          [expr {max($bx2, $x2)}] [expr {max($by2, $y2)}]]
+      } else {
+        dict set boxes $layer [list $x1 $y1 $x2 $y2]
+      }
+    } elseif {[string trim $line] ne ""} {
+      error "$lef: unparsed OBS line: [string trim $line]"
+    }
+  }
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set dx1 [$die xMin]
+  set dy1 [$die yMin]
+  set dx2 [$die xMax]
+  set dy2 [$die yMax]
+  set made {}
+  foreach name {M1 M2 M3 M4 M5 M6} {
+    if {![dict exists $boxes $name]} {
+      error "$lef: no obstruction on $name"
+    }
+    set tech_layer [$tech findLayer $name]
+    lassign [lmap value [dict get $boxes $name] {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    foreach strip [list [list $dx1 $dy1 $x1 $dy2] [list $x2 $dy1 $dx2 $dy2] \
+                     [list $x1 $dy1 $x2 $y1] [list $x1 $y2 $x2 $dy2]] {
+      lassign $strip sx1 sy1 sx2 sy2
+      if {$sx2 > $sx1 && $sy2 > $sy1} {
+        lappend made [odb::dbObstruction_create $block $tech_layer $sx1 $sy1 $sx2 $sy2]
+        puts [format "b0 blockage %s (%.3f %.3f) (%.3f %.3f) outside A0's abstract" $name \
+          [expr {$sx1 / double($dbu)}] [expr {$sy1 / double($dbu)}] [expr {$sx2 / double($dbu)}] [expr {$sy2 / double($dbu)}]]
+      }
+    }
+  }
+  return $made
+}
+
+proc unblock {obstructions} {
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
