@@ -14,7 +14,14 @@
 #
 # Each endpoint with less than 15 ps of setup slack at SS has the RVT cells of
 # its worst path taken to LVT one at a time, nearest the endpoint first, until
-# it has the 15 ps. A swap stays only if the worst hold slack through the
+# it has the 15 ps. A path from an input port needs 41 ps here: its budget
+# counts from the clock's mean arrival at the registers, which this session
+# takes over the top's registers alone and flat timing (flow/flat) over the
+# partitions' too. In run r4 flat timing's reference arrived 25.9 ps later
+# (u_head3's u_softmax/g_slot[0].magnitude[22] at 1,044.7 ps against
+# g_slice[0].u_slice/head_fill_addr[7] at 1,018.8 ps), so that fill_data[119]
+# had +15.0 ps here and +22.6 ps in the top's sign-off, and -3.3 ps in flat
+# timing. The 41 ps are the 15 ps and 26 ps for that shift. A swap stays only if the worst hold slack through the
 # cell's output, at SS and FF, keeps the 5 ps margin of the routed repair
 # stage; a swap is exact here, since no wire changes. Clock-net drivers and
 # the partitions are left alone. The stage writes its database in every case
@@ -33,6 +40,7 @@ read_sdc $::env(TOP_SDC)
 file mkdir build/sau_top/reports
 
 set setup_target 15.0
+set port_setup_target 41.0
 set hold_margin 5.0
 
 proc worst_slack {delay} {
@@ -64,8 +72,15 @@ report_checks -path_delay max -corner ss -format end -group_path_count 10
 # slack query during the walk along a path frees the path.
 set work {}
 foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count 2000 -endpoint_path_count 1 \
-                    -slack_max $setup_target] {
+                    -slack_max $port_setup_target] {
   set endpoint [get_full_name [get_property $path_end endpoint]]
+  set target $setup_target
+  if {[get_property [get_property $path_end startpoint] is_port]} {
+    set target $port_setup_target
+  }
+  if {[get_property $path_end slack] >= $target} {
+    continue
+  }
   set cells {}
   foreach point [get_property $path_end points] {
     set pin [get_property $point pin]
@@ -77,20 +92,21 @@ foreach path_end [find_timing_paths -path_delay max -corner ss -group_path_count
       lappend cells [get_full_name $cell]
     }
   }
-  lappend work $endpoint [lreverse $cells]
+  lappend work $endpoint $target [lreverse $cells]
 }
-puts "route_swap: [expr {[llength $work] / 2}] endpoints under $setup_target ps of setup at SS"
+puts "route_swap: [expr {[llength $work] / 3}] endpoints under their setup target at SS\
+  ($setup_target ps, $port_setup_target ps from input ports)"
 
 set swapped 0
 set kept 0
-foreach {endpoint cells} $work {
+foreach {endpoint target cells} $work {
   set pin [get_pins -quiet $endpoint]
   if {$pin eq ""} {
     set pin [get_ports $endpoint]
   }
   set before [get_property $pin slack_max]
   foreach name $cells {
-    if {[get_property $pin slack_max] >= $setup_target} {
+    if {[get_property $pin slack_max] >= $target} {
       break
     }
     set master [get_property [get_cells $name] ref_name]
