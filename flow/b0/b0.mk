@@ -64,13 +64,8 @@ $(B0_HEAD)/5_fix.odb: $(B0_HEAD)/5_route.odb $(B0_HEAD)/stamps/fix.hash
 	@$(B0_MEMORY)
 	B0_LEVEL=head B0_THREADS=6 $(B0_OPENROAD) flow/b0/route_fix.tcl > $(B0_HEAD)/logs/5_fix.log 2>&1 \
 	  || (tail -20 $(B0_HEAD)/logs/5_fix.log; exit 1)
-# Second round of the last-violation stage, on the first round's extraction
-$(B0_HEAD)/5_fix2.odb: $(B0_HEAD)/5_fix.odb $(B0_HEAD)/stamps/fix.hash
-	@$(B0_MEMORY)
-	B0_LEVEL=head B0_THREADS=6 B0_FIX_ROUND=2 $(B0_OPENROAD) flow/b0/route_fix.tcl > $(B0_HEAD)/logs/5_fix2.log 2>&1 \
-	  || (tail -20 $(B0_HEAD)/logs/5_fix2.log; exit 1)
 # Pins that the last route left over the limit: threshold swap of their drivers, no wire change
-$(B0_HEAD)/5_swap.odb: $(B0_HEAD)/5_fix2.odb $(B0_HEAD)/stamps/swap.hash
+$(B0_HEAD)/5_swap.odb: $(B0_HEAD)/5_fix.odb $(B0_HEAD)/stamps/swap.hash
 	B0_LEVEL=head $(B0_OPENROAD) flow/b0/swap_fix.tcl > $(B0_HEAD)/logs/5_swap.log 2>&1 \
 	  || (tail -20 $(B0_HEAD)/logs/5_swap.log; exit 1)
 $(B0_HEAD)/6_final.odb: $(B0_HEAD)/5_swap.odb $(B0_HEAD)/stamps/final.hash
@@ -156,12 +151,7 @@ $(B0_TOP)/5_fix.odb: $(B0_TOP)/5_route.odb $(B0_TOP)/stamps/fix.hash
 	@$(B0_MEMORY)
 	B0_LEVEL=top B0_HEAD_VIEWS=$(B0_TOP) B0_THREADS=6 $(B0_OPENROAD) flow/b0/route_fix.tcl > $(B0_TOP)/logs/5_fix.log 2>&1 \
 	  || (tail -20 $(B0_TOP)/logs/5_fix.log; exit 1)
-# Second round of the last-violation stage, on the first round's extraction
-$(B0_TOP)/5_fix2.odb: $(B0_TOP)/5_fix.odb $(B0_TOP)/stamps/fix.hash
-	@$(B0_MEMORY)
-	B0_LEVEL=top B0_HEAD_VIEWS=$(B0_TOP) B0_THREADS=6 B0_FIX_ROUND=2 $(B0_OPENROAD) flow/b0/route_fix.tcl > $(B0_TOP)/logs/5_fix2.log 2>&1 \
-	  || (tail -20 $(B0_TOP)/logs/5_fix2.log; exit 1)
-$(B0_TOP)/5_swap.odb: $(B0_TOP)/5_fix2.odb $(B0_TOP)/stamps/swap.hash
+$(B0_TOP)/5_swap.odb: $(B0_TOP)/5_fix.odb $(B0_TOP)/stamps/swap.hash
 	B0_LEVEL=top B0_HEAD_VIEWS=$(B0_TOP) $(B0_OPENROAD) flow/b0/swap_fix.tcl > $(B0_TOP)/logs/5_swap.log 2>&1 \
 	  || (tail -20 $(B0_TOP)/logs/5_swap.log; exit 1)
 $(B0_TOP)/6_final.odb: $(B0_TOP)/5_swap.odb $(B0_TOP)/stamps/final.hash

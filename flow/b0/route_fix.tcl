@@ -1,43 +1,19 @@
 # Revision B0 last-violation ECO on the routed B0 database, either level
-#
-# The stage runs twice. Its first round (B0_FIX_ROUND 1) reads B0's route
-# (5_route.odb) and writes 5_fix.odb; the second (B0_FIX_ROUND 2) reads that
-# and writes 5_fix2.odb. A round sizes drivers on the extraction of the
-# database that it reads and routes the nets that it touched, and a new wire
-# can come out longer than the estimate that it sized on: in run r4 the first
-# round's route left 29 pins of the partition over 110 ps (worst 184.5 ps, on
-# scan and hold-buffer nets that it had laid again). The second round sizes
-# them on the extracted wires of that route. Each round is a session of its
-# own, since a route after an extraction in the same session fails (below).
 
 set out build/sau_$::env(B0_LEVEL)_b0
-set round [expr {[info exists ::env(B0_FIX_ROUND)] ? $::env(B0_FIX_ROUND) : 1}]
-if {$round == 1} {
-  set db_in 5_route
-  set spef_in $out/route/route.spef
-  set stage 5_fix
-  set prefix b0fix
-} elseif {$round == 2} {
-  set db_in 5_fix
-  set spef_in $out/fix/fix.spef
-  set stage 5_fix2
-  set prefix b0fix2
-} else {
-  error "B0_FIX_ROUND must be 1 or 2, not $round"
-}
-set ::env(B0_DB) $out/$db_in.odb
+set ::env(B0_DB) $out/5_route.odb
 source flow/b0/session.tcl
 set block [ord::get_db_block]
 file mkdir $out/reports $out/fix
 
-# Extraction of the database read, which the stage before made after writing
-# it. The session does not extract before its own route: on the routed
+# Extraction of B0's own route, which the route stage made after writing its
+# database. The session does not extract before its own route: on the routed
 # partition, an extraction in the session followed by a route of 21 nets with
 # the other wires kept left 794,980 markers after a third of the router's
 # first pass, where the same route without the extraction left 73 (run record
 # "B0 route with kept wires, and make signoff by level").
 source flow/eco_route.tcl
-read_parasitics $spef_in
+read_parasitics $out/route/route.spef
 read_mode func
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -106,7 +82,7 @@ global_route -start_incremental
 set_max_transition 100 [current_design]
 for {set round 0} {$round < 3} {incr round} {
   foreach corner $corners {
-    upsize_slow_drivers $corner $prefix
+    upsize_slow_drivers $corner b0fix
   }
 }
 
@@ -117,7 +93,7 @@ for {set round 0} {$round < 3} {incr round} {
 # its half-perimeter.
 set block [ord::get_db_block]
 set buffer_sizes {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
-foreach inst [get_cells -quiet -hierarchical *${prefix}_slew_buffer*] {
+foreach inst [get_cells -quiet -hierarchical *b0fix_slew_buffer*] {
   set input_net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
   set output_net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
   estimate_new_nets [list [$block findNet [get_full_name $output_net]]]
@@ -133,7 +109,7 @@ foreach inst [get_cells -quiet -hierarchical *${prefix}_slew_buffer*] {
     }
   }
   replace_cell $inst ${best}_ASAP7_75t_R
-  puts [format "%s_slew_buffer %s %s -> %s, worst slew %.1f" $prefix [get_full_name $inst] $original \
+  puts [format "b0fix_slew_buffer %s %s -> %s, worst slew %.1f" [get_full_name $inst] $original \
     [get_property $inst ref_name] $best_slew]
 }
 read_sdc flow/b0/margins.sdc
@@ -224,29 +200,29 @@ if {[llength $new_cells] || [llength $resized_cells]} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental -congestion_report_file $out/reports/${stage}_congestion.rpt
+  global_route -end_incremental -congestion_report_file $out/reports/5_fix_congestion.rpt
   # The touched nets are routed along their new guides and every other wire
   # stays (flow/eco_route.tcl), up to the router's own end of 64 passes, on
   # the partition within A0's abstract (flow/b0/session.tcl). The untouched
   # nets keep the wires on which the repair above was timed.
   set blockages [block_outside_a0]
-  eco_detailed_route $out/reports/${stage}_drc.rpt $out/reports/$stage 8 -verbose 1
+  eco_detailed_route $out/reports/5_fix_drc.rpt $out/reports/5_fix 8 -verbose 1
   unblock $blockages
-  set markers [routing_markers $out/reports/${stage}_drc.rpt]
+  set markers [routing_markers $out/reports/5_fix_drc.rpt]
   puts "b0_fix [$block getName]: $markers markers"
   if {$markers > 0} {
-    write_db $out/${stage}_rejected.odb
+    write_db $out/5_fix_rejected.odb
     error "$markers routing markers left in [$block getName]"
   }
 }
 
 name_port_nets
-write_db $out/$stage.odb
+write_db $out/5_fix.odb
 
-# Timing on a new extraction, made after the database is written
+# Timing on a new extraction
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/fix/[string range $stage 2 end].spef
-read_parasitics $out/fix/[string range $stage 2 end].spef
+write_spef $out/fix/fix.spef
+read_parasitics $out/fix/fix.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 foreach corner $corners {

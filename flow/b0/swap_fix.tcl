@@ -1,9 +1,9 @@
 # Revision B0 transition repair without wire changes, on the routed database, either level
 #
-# The last-violation stage's two rounds size drivers on B0's extraction to
-# 100 ps and route the nets that they touched, and a new wire can still come
-# out longer than the estimate that it was sized on, leaving a pin over
-# 110 ps. A further route would lay those nets again. RVT, LVT and SLVT cells share their outline and pins,
+# The last-violation stage sizes drivers on B0's extraction to 100 ps and then
+# routes the nets that it touched, and a new wire can come out longer than the
+# estimate that it sized on, leaving a pin over 110 ps. A further route would
+# lay those nets again. RVT, LVT and SLVT cells share their outline and pins,
 # so here the driver of each net over the limit takes the next faster
 # threshold voltage, RVT to LVT and then LVT to SLVT, with no placement or
 # routing change. Clock nets are left alone, as B0 keeps the clock tree. The
@@ -17,16 +17,16 @@
 # the scan path.
 
 set out build/sau_$::env(B0_LEVEL)_b0
-set ::env(B0_DB) $out/5_fix2.odb
+set ::env(B0_DB) $out/5_fix.odb
 source flow/b0/session.tcl
 set block [ord::get_db_block]
 file mkdir $out/fix
 
-# The extraction of this database by the last-violation stage's second round,
-# written after the database itself. Extracting here would drop the router's patches from the
+# The last-violation stage's extraction of this database, written after the
+# database itself. Extracting here would drop the router's patches from the
 # database that this stage writes: a first version did, and the sign-off's
 # deck then read 15,547 V1 enclosures and 1,962 corner spacings on M2 and M3.
-read_parasitics $out/fix/fix2.spef
+read_parasitics $out/fix/fix.spef
 read_mode func
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
