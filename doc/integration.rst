@@ -69,6 +69,15 @@ follows.
        other levels had not finished (run record *B0 route with kept wires,
        and make signoff by level*).
      - same as above
+   * - r4, r4t
+     - The whole ``make signoff`` from an empty build folder on dc59a2f, and
+       r4's A0 top again from its routed repair stage with the swap stage of
+       29c9d4f (r4t): the A0 partition signs off; the A0 top passed the
+       28 sign-off checks that had finished, with its deck still running, and
+       misses the untimed-net check;
+       revision B0 was not built (run record *B0 route with kept wires, and
+       make signoff by level*).
+     - same as above
    * - h7, t8
      - The whole ``make signoff`` before the fixed outlines. Both levels
        ended SIGNOFF OPEN.

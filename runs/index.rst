@@ -551,3 +551,25 @@ routing.
      - 6,471.4 (sign-off)
      - B0 ECO 0.17% added or moved, setup +27.6 ps, hold +8.8 ps
      - B0 route with kept wires, and make signoff by level
+   * - r4
+     - sau_head, sau_top and sau_head_b0, revisions A0 and B0, constraints with the macros' 10% on their checks
+     - ``make signoff`` on dc59a2f from an empty build folder: A0 partition SIGNOFF PASS, 27 checks; A0 top built, its sign-off run failed the pending check (a stale row) and passed every other check that had finished, its deck still running at the end of the working session; B0 partition's build failed at its abstract check (a B0 wire 0.024 um past A0's obstruction); B0 top not run
+     - +14.2 (sau_head), +22.6 (sau_top), sign-off; flat timing -3.3 (func SS)
+     - 0 (sign-off); -16.3 flat
+     - +6.1 (sau_head), +3.1 (sau_top), sign-off
+     - not read
+     - 0 router markers at all three levels; deck passes on the A0 partition
+     - 6,471.4 (sau_head, sign-off)
+     - B0: ECO 0.17% added or moved; last-violation route with kept wires 0 markers in 7 passes; 17 pins over 110 ps after the swap stage, worst 148.8 ps (stage's timing)
+     - B0 route with kept wires, and make signoff by level
+   * - r4t
+     - sau_top, revision A0
+     - r4's top from its routed repair stage: swap-top with 41 ps for input-port paths (29c9d4f), final and view stages; ``signoff run --record``: 28 checks passed, none failed, the deck, mutants and record still running at the end of the working session; flat timing and the IR sum pass, the untimed-net check fails (``head_out_weight[14]``, 4.04 fF against 4.00 fF)
+     - +48.8, sign-off (+41.2 in the stage)
+     - 0
+     - +3.1, sign-off
+     - not read
+     - 0 router markers (r4's route, no wire change)
+     - not read
+     - flat timing setup +16.8 ps (func SS), hold +3.1 ps (FF); IR sum VDD 1.629%, VSS 1.429%
+     - B0 route with kept wires, and make signoff by level

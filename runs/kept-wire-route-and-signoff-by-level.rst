@@ -7,7 +7,7 @@ threshold-swap stage with 22 pins over B0's 110 ps, and ``make signoff``
 stopped with it: no ``signoff run`` of any level ran, although
 ``runs/signoff.csv`` holds figures for all four. This record covers the
 changes to ``make signoff`` and to the routed repair stages that followed, a
-test of B0's kept-wire route, and run r3.
+test of B0's kept-wire route, and runs r3 and r4.
 
 Changes
 =======
@@ -140,12 +140,149 @@ B0's route of its touched nets with kept wires was in its second pass
 stage with its kept-wire route, the swap stage and the views had not run.
 The A0 top, with the new swap stage, was in its first detailed route.
 
+Run r4
+======
+
+A clone of the repository with an empty build folder on this machine:
+``make signoff`` on dc59a2f, 1 January, in which each level's sign-off run
+and checks start as soon as the levels that they read are built (commit
+dc59a2f), with openroad at 8 threads for the partition and the top, 4 for B0
+(6 in its last-violation stage), and sign-off runs at 3 jobs.
+
+.. code-block:: text
+
+   A0 partition   06:29 - 08:51, from synthesis to its views (first detailed
+                  route 45 min, 0 markers); setup +14.2 ps, hold +6.1 ps
+   A0 top         08:51 - 10:09, from synthesis to its views (detailed route
+                  0 markers in 5 passes); swap-top: 21 endpoints under 15 ps,
+                  22 cells to LVT, setup -15.8 ps to +15.0 ps
+                  (fill_data[94]: -15.8 ps to +45.8 ps), hold +3.1 ps
+   B0 partition   08:53 - 10:31: ECO 0.17% added or moved; route of the
+                  touched nets 0 markers in 7 passes; last-violation stage
+                  (15 cells added, 4 resized, 154 moved, farthest 2.17 um,
+                  362 nets) routed with the other wires kept: 0 markers in 7
+                  passes (2,088 / 1,932 / 296 / 204 / 9 / 3 / 0), no crash;
+                  then 29 pins over 110 ps (worst 184.5 ps); the swap stage
+                  left 17 (worst 148.8 ps,
+                  u_softmax/g_buffer[9].weight[5]/SI), setup +27.6 ps,
+                  hold +8.7 ps; the build failed at its abstract check
+
+B0's last-violation route with kept wires, which had crashed in r2 and had
+not finished in r3, ran to 0 markers on the same 362 nets. The picture of
+r4's B0 partition, ``runs/sau_head_b0/routed-r4.png``, is drawn by
+``flow/route_image.py`` from its GDS (``make`` target
+``build/sau_head_b0/reports/6_final.png``). Two faults of
+B0's partition remain:
+
+* Its abstract check failed: B0's own abstract reached x = 93.395 um on
+  M1-M6 and the implant layers, where A0's ends at 93.371 um. B0's route
+  stage had laid ``u_topk_array/net7072``, a net that B0's ECO touched, to
+  x = 93.372 um, a point of its centre line in the DEF (A0's wires reach
+  93.357 um at most). The top is laid out
+  around A0's abstract, so B0 may not draw there, and the check is right to
+  fail. Commit cbc36e9 blocks the die outside A0's obstruction on M1-M6 while
+  B0's partition routes (``block_outside_a0`` in ``flow/b0/session.tcl``, from
+  A0's abstract: here the strip from 93.371 um to the die's edge at
+  93.880 um), and removes the blockages before the database is written.
+* The transition limit: the nets over 110 ps lie at the partition's west
+  edge (x under 7 um), scan and hold-buffer nets of ``u_softmax`` and
+  ``u_head_ctl`` that the last-violation stage laid again around the kept
+  wires. Before that stage's route no pin was over 110 ps on B0's extraction.
+
+As a trial of a second round of the last-violation stage (commit cbc36e9,
+taken out again in 69bb94e), its script ran once more on r4's first-round
+database and extraction, in a folder of its own. Sizing to 100 ps on the
+extracted wires added 40 cells and resized 10, among them scan flops at the
+west edge (``u_head_ctl/sts_idle``, ``u_softmax/g_buffer[8].weight[5]``);
+shifting them into place moved 523 cells (farthest 5.67 um), so that 1,070
+nets were to be routed again, the clock nets of the resized flops among them.
+Its incremental global route had not ended after 30 minutes and had taken the
+non-default rule off 26 clock nets to relieve congestion; the trial was
+stopped there. The transition misses of B0's partition are open, with r4's
+figure (17 pins over 110 ps after the swap stage, worst 148.8 ps, in the
+stage's own timing; the sign-off did not run on them).
+
+B0's route stage was started again on 69bb94e (with the blockages) in r4's
+build folder. Its first start had been stopped by the machine's out-of-memory
+killer at 30% of the first pass, beside two sign-off runs, flat timing and the
+trial above; B0's stages look for 24 GB free only when they start.
+
+A0 top and flat timing
+----------------------
+
+r4's A0 top passed every item of the sign-off's slack check, but ``make
+signoff``'s run of it failed the pending check, since ``signoff/pending`` still
+held r2's setup row (``nothing fails under the pending row sau_top:slack:
+remove the row``); commit 4de9fa6 removes it. Flat timing (``make
+flat-timing``) failed at func SS: setup -3.3 ps, TNS -16.3 ps, on
+``fill_data[119]``, ``[103]`` and ``[80]``, where the top's own stage read
++15.0 ps and the sign-off +22.6 ps. The port budget counts from the clock's
+mean arrival at the registers: the top's stages and sign-off take it over the
+top's registers (``g_slice[0].u_slice/head_fill_addr[7]``, 1,018.8 ps), flat
+timing over the partitions' too (u_head3's
+``u_softmax/g_slot[0].magnitude[22]``, 1,044.7 ps), 25.9 ps later. Commit
+29c9d4f takes paths from input ports to 41 ps in swap-top (15 ps and 26 ps
+for that shift), and other paths to 15 ps. The untimed-net check failed on
+the top: ``head_out_weight[14]``, a tied partition output, carries 4.04 fF of
+pins and wire, over the 4.00 fF output load that the partition's own run
+checks its driver with. The top's other project checks passed.
+
+r4's A0 top from its routed repair stage again (run r4t): in a clone on
+4de9fa6 with a copy of r4's top build folder and r4's partition, the swap,
+final and view stages on 29c9d4f's swap-top: 127 endpoints under their
+target, 154 cells to LVT, 3 kept at RVT for hold, setup +41.2 ps, hold
++3.1 ps. Then, in that clone:
+
+.. code-block:: text
+
+   signoff run signoff/sau_top.toml -j 4 --record, started 10:49
+     28 checks passed, none failed, by 11:27: slack (setup +48.8 ps at
+     func SS, hold +3.1 ps at FF), electrical, parasitics, corners, lvs,
+     routing, ir, power, bench, gatesim, coverage, rtl, equiv, clocks,
+     constrained, sdc, exceptions, crossings, macros, grid, placement,
+     structure, design, size; drc (70 of 432 windows done), mutants and
+     record still running
+   make flat-timing              FLAT TIMING PASS, 6 of 6 runs:
+                                 func SS setup +16.8 ps, FF hold +3.1 ps
+   flow/flat/ir_sum.py (r4's partition, r4t's top)
+                                 VDD 1.629%, VSS 1.429% of 0.7 V; IR SUM PASS
+   make untimed-nets             partition PASS (97 nets); top FAIL, 1 of 48:
+                                 head_out_weight[14], 4.04 fF against 4.00 fF
+   make scan-shift-top           7,076 top scan flops on the chains,
+                                 32 partition chains each on its own top
+                                 chain; still simulating at 11:27
+
 State
 =====
 
-r3 was still running when this record was written. Its A0 partition signs
-off (SIGNOFF PASS, 28 checks) with r2's figures. The B0 partition, the A0 top with its new swap stage, the
-B0 top, the four ``signoff run --record``\ s of ``make signoff`` and the
-project checks had not finished, so it is not yet shown that B0's
-last-violation stage routes its touched nets with kept wires without a crash,
-nor that the B0 partition meets 110 ps.
+At the end of the working session (11:27):
+
+* r4's ``make signoff`` had not ended. Its sign-off run of the A0 top was in
+  the deck (167 of 432 windows), having failed the pending check. Its list
+  of failures, ``build/signoff.failed``, held:
+
+  .. code-block:: text
+
+     sau_head_b0: failed (make -j1 b0-head)
+     signoff run sau_head_b0: not run, since the level was not built
+     sau_top_b0: not run, since sau_head_b0 failed or did not run
+     signoff run sau_top_b0: not run, since the level was not built
+     a0-project-checks: failed (make -j1 -k measure flat-timing test-flat-summary bank-pins
+       test-bank-pins test-route-markers ir-sum scan-shift scan-shift-top reset-xcheck untimed-nets)
+     b0-checks: not run, since sau_head_b0 sau_top_b0 failed or did not run
+
+  In the A0 project checks, flat timing and the untimed-net check failed (above);
+  the measurements (SLVT share 0.00%, hold-buffer share 4.81%, top channels
+  8.072 um), the bank-pin report, the IR sum, the scan shift simulations of
+  the partition and of the top, the four-state reset simulation and the
+  checks' own failing cases passed.
+* r4t's sign-off run was in the deck and the mutants (above).
+* B0's route stage with the blockages (69bb94e) was in its first pass in r4's
+  build folder.
+* The A0 partition signs off (r4, SIGNOFF PASS). The A0 top is not signed
+  off: no run of it has ended with SIGNOFF PASS, and the untimed-net check
+  fails. Revision B0 is not built at either level.
+
+r4's clone was moved to cbc36e9 at 10:37 and to 69bb94e at 11:05 to build
+B0's partition again; the A0 levels' stages and the sign-off and check
+targets that were running had read their scripts before then.

@@ -14,22 +14,35 @@ integration notes. The run records are in `runs/`.
 
 ## Status
 
-**Under the present constraints only the A0 partition is signed off; the A0 top and revision B0 at both levels
-are not.** The constraints now carry the 10% of the two SRAM macros on their setup and hold checks as well as on
-their delays (commit efda10e; run record *Macro checks with their 10% margin*). Under them, the A0 partition of run
-r2 (a whole `make signoff` from an empty build folder; partition scripts of commit d04187f) ends SIGNOFF PASS with
-27 checks: setup +14.2 ps at SS, hold +6.1 ps at FF, port registers 35.7 ps from the mean (limit 55.55 ps), worst
-transition 128.8 ps, 0 router and deck markers, 45.90 mW; its figures are recorded in `runs/signoff.csv`. Run r3
-(commits ae37111 and 69377aa, run record *B0 route with kept wires, and make signoff by level*) rebuilt that
-partition, which signs off again with the same figures (SIGNOFF PASS, 28 checks). In `runs/signoff.csv` only the `sau_head` rows are r2's; the `sau_head_b0`,
-`sau_top` and `sau_top_b0` rows are still release 1.0's (layouts of 62395d2, timed without the macros' 10% on their
-checks), which the present flow does not rebuild, and they stand until a `signoff run --record` of those levels
-replaces them. The A0 top,
-both B0 levels, flat timing, the IR sum and the other project checks have not yet finished under the present
-constraints (see Open below). The last layout that finished and signed off at every level is release 1.0 at commit
-62395d2, timed with the 10% on the macros' delays only, so that their setup and hold checks at the 1,177 bank and
-row-state pins of a partition were held to the Liberty's 50 ps, not the 55 ps that the specification budgets. Its
-figures stand below, marked as such, until a newer layout signs off at every level.
+**Under the present constraints only the A0 partition is signed off. The A0 top (run r4t) had passed every
+sign-off check that had finished when this was written, with its deck and mutants still running, and it misses the
+project's untimed-net check; revision B0 is not built at either level.** The constraints carry the 10% of the two SRAM macros on their setup
+and hold checks as well as on their delays (commit efda10e; run record *Macro checks with their 10% margin*). The
+figures here come from run r4, a whole `make signoff` on dc59a2f from an empty build folder, and from r4t, r4's A0 top
+taken again from its routed repair stage with the threshold-swap stage of 29c9d4f (run record *B0 route with kept
+wires, and make signoff by level*, section *Run r4*):
+
+- A0 partition (r4): SIGNOFF PASS, 27 checks; setup +14.15 ps at SS, hold +6.07 ps at FF, 45.905 mW, 0 router and
+  deck markers, the figures of r2 and r3 to the last digit.
+- A0 top (r4t, on r4's partition): 28 of the sign-off's checks had finished, all passed, among them slack
+  (setup +48.8 ps at func SS, hold +3.1 ps at FF), electrical, parasitics, LVS, routing, IR, power, the bench, the
+  gate-level simulation and RTL and netlist equivalence; the deck on its 432 windows, the mutants and the record were
+  still running at the end of the working session, so the level is not signed off. On r4t and r4's partition, flat
+  timing passes at every corner and mode (setup +16.8 ps at func SS, hold +3.1 ps at FF) and the IR sum passes (VDD
+  1.629%, VSS 1.429% of 0.7 V); the untimed-net check fails (below).
+- Revision B0: r4's partition was built to its views, and its build then failed at the abstract check, so its top,
+  both sign-off runs and the B0 project checks did not run. The last-violation stage's route of its 362 touched nets
+  with the other wires kept ran to 0 markers in 7 passes. After it, 17 pins stay over B0's 110 ps (worst 148.8 ps,
+  in the stage's own timing; the sign-off did not run). A B0 wire had been laid 0.024 um past A0's obstruction, where
+  the top may draw.
+
+`runs/signoff.csv` holds r4's `sau_head` rows. It holds no `sau_top` rows, since no run of the present flow has
+recorded them yet (r4t's run with `--record` had not ended), and no rows for the B0 levels, which the present flow
+has not built. The last layout that finished and signed off at every level is release 1.0 at commit 62395d2. It was
+timed with the 10% on the macros' delays only, so that their setup and hold checks at the 1,177 bank and row-state
+pins of a partition were held to the Liberty's 50 ps, not the 55 ps that the specification budgets. Its figures,
+recorded in `runs/signoff.csv` at that commit, stand below, marked as such, until a newer layout signs off at every
+level.
 
 The paragraphs and the table from here to the Closed list are true of release 1.0 (commit cb0dc7d and the constraints
 before efda10e).
@@ -113,8 +126,8 @@ Closed: specification, reference model, RTL of both levels (frozen), the self-ch
 by level and mode, both levels' flows to a routed GDS with a threshold swap and repair stages on the routed layout,
 the fixed outlines, the planned size, the hand-off views of both revisions at both levels, the `make signoff` target,
 the flat-timing and IR-sum scripts, the scan shift simulations, the four-state reset simulation, the SLVT,
-hold-buffer, channel and untimed-net checks, and CI. Under the present constraints the A0 partition signs off (run
-r2, SIGNOFF PASS). Under the constraints before efda10e (release 1.0): revision A0 signs off at both levels (SIGNOFF PASS, h12 and t14),
+hold-buffer, channel and untimed-net checks, and CI. Under the present constraints the A0 partition signs off (runs
+r2, r3 and r4, SIGNOFF PASS). Under the constraints before efda10e (release 1.0): revision A0 signs off at both levels (SIGNOFF PASS, h12 and t14),
 and on that pair flat timing, the IR sum, the scan shift simulations, the untimed-net check and the measurements pass.
 Revision B0 (the ECO, route, last-violation and threshold-swap stages on A0's routed databases) signs off at both
 levels (SIGNOFF PASS, B0 on h12 and B0 on t14), and on that pair every B0 project check passes: instances added or moved, fixed macros, clock trees and pins,
@@ -122,53 +135,48 @@ hold-buffer and SLVT shares, flat timing, the IR sum, the scan shift simulations
 One whole `make signoff` from a clean checkout at commit 62395d2 rebuilt all four of these and ended with SIGNOFF PASS
 for all four and every project check passed.
 
-Open: the sign-off of the A0 top and of revision B0 at both levels under the present constraints, with the macros'
-10% on their setup and hold checks (run record *Macro checks with their 10% margin*).
+Open: the sign-off of the A0 top and of revision B0 at both levels under the present constraints, the untimed-net
+check of the A0 top, and a whole `make signoff`
+that ends with every level signed off and every project check passed.
 
-- Run r1 (a whole `make signoff` from an empty build folder, started on efda10e) ended with its partition failing
-  sign-off: 25 router markers, port skew 56.9 ps and one transition of 153.3 ps, all in or beside the channel
-  between banks 2 and 3, where the cells covered 84% of the area. r1's build folder is gone with its machine.
-- Run r2 (a whole `make signoff` from an empty build folder, started on 0536b0a; placement from 3e387fc, the
-  partition's routed stages on d04187f) keeps that channel open at global placement with a partial placement
-  blockage (36% cell area there after global placement, 49% after the last-violation stage where r1 had 84%), and
-  its routed repair and last-violation stages route only the nets that they touch (36 and 26 minutes, where r1's
-  full reroutes took 3 to 4 hours a stage). Its partition signs off (above).
-- r2's A0 top (on the partition's views; its routed repair stage routing only touched nets from 0be49fc, 0 markers
-  in 4 passes) reached its views; a sign-off run without the deck passed 15 checks and failed only slack: setup -8.2 ps at SS on one
-  endpoint, `fill_data[94]` to `fill_data_q[94]`, a `signoff/pending` row. r2's
-  B0 partition (ECO 0.17% added or moved; route of the touched nets 0 markers in 7 passes; last-violation stage
-  routing every net again from 5a7795b, after its route with kept wires crashed) stopped in its threshold-swap
-  stage with 22 pins over B0's 110 ps, worst 155.5 ps in `u_softmax`, laid longer by the full reroute.
-  `make signoff` stopped with that stage, so no `signoff run` of any level ran in r2 after the partition's own.
-  The B0 top, the four `signoff run --record`s of `make signoff`, flat timing, the IR sum and the other
-  project checks have not run under the present constraints.
-- `make signoff` now builds each level in a target of its own: a level that fails to build is listed in
-  `build/signoff.failed` with the runs and checks that need it as not run, and the rest go on; only `SIGNOFF PASS`
-  counts as passed. B0's swap stage writes its database in every case and lists pins left over 110 ps for the
-  sign-off to judge. B0's last-violation stage reads its route stage's extraction and routes only its touched nets
-  with the other wires kept: in a test on the routed partition, an extraction in the session before such a route
-  left 794,980 router markers after 30% of the first pass, and 73 without it. The top has a new threshold-swap
-  stage (`make swap-top`) for r2's -8.2 ps. None of these has yet been shown on a finished B0 partition or A0 top.
-- Run r3 (`make signoff` on 69377aa after the partition's stages on ae37111) rebuilt the A0 partition with r2's
-  figures; `signoff run signoff/sau_head.toml` on it in a folder of its own: SIGNOFF PASS, 28 checks, setup
-  +14.15 ps, hold +6.07 ps, 45.905 mW. B0's ECO on it: again 0.17% added or moved;
-  B0's route and the A0 top's detailed route were running at the end of the working session, and r3's sign-off
-  runs of `make signoff` had not started. `signoff/pending` holds the top's slack row; no other sign-off
-  item of these levels has been read under the present constraints, and the sign-off takes a row for each failing
-  item, not one for a whole level, so they are listed here as not signed off.
+- r4's `make signoff` had not ended at the end of the working session; its sign-off run of the A0 top was in the
+  deck. Its list of failures (`build/signoff.failed`) held by then: the B0 partition failed to build (its abstract
+  check), so the B0 top, both B0 sign-off runs and the B0 checks were not run; the A0 project checks failed on flat
+  timing and on the untimed-net check. Its sign-off run of the A0 top had failed its pending check, since
+  `signoff/pending` still held r2's setup row, under which nothing failed any more (removed since). The A0
+  partition's run passed.
+- Flat timing of r4's A0 failed at func SS: setup -3.3 ps on `fill_data[119]`, where the top's own sign-off read
+  +22.6 ps. The port budgets count from the clock's mean arrival at the registers, which flat timing takes over the
+  partitions' registers too, 25.9 ps later than over the top's alone. swap-top now takes input-port paths to 41 ps
+  (29c9d4f); on r4t flat timing passes at every corner and mode, setup +16.8 ps at func SS, hold +3.1 ps at FF.
+- The untimed-net check fails on the A0 top, in r4 and r4t alike: `head_out_weight[14]`, a tied partition output,
+  carries 4.04 fF of pins and wire, over the 4.00 fF output load with which the partition's own run checks its
+  driver. This is a miss of the top's layout that no stage mends yet.
+- B0's partition routes within A0's abstract from cbc36e9 on: its route stages block the die outside A0's obstruction
+  on M1 to M6 while they route. Not yet shown on a finished B0 partition: B0's route stage was started again with the
+  blockages in r4's build folder and was in its first pass at the end of the working session.
+- B0's transition limit of 110 ps is missed in r4 by 17 pins after the swap stage (worst 148.8 ps at
+  `u_softmax/g_buffer[9].weight[5]/SI`), on scan and hold-buffer nets at the partition's west edge that the
+  last-violation stage laid again around the kept wires; before that stage's route no pin was over 110 ps. A
+  second round of the stage on its first round's extraction was tried and stopped: it moved 523 cells and had
+  1,070 nets to route again, and its global route did not converge in 30 minutes. No mend is in the flow yet.
+- The four sign-off runs of one `make signoff` at one commit, with `--record`, have not all run on the present flow.
+  From r4's stage times a whole run would take about 6 hours on this machine (the A0 partition 2 h 22 min to its
+  views; the A0 top 1 h 18 min beside B0's partition, which took 1 h 38 min to its failed check); that is not yet
+  timed.
 
 On h12's scripts (rebuilt as h12-again) and on r1's and r2's partitions the margin leaves no bank or row-state pin
 failing (h12-again: setup +184.1 ps at SS, hold +3.9 ps at FF, 5 ps less than under the earlier constraints; r2:
 setup +157.2 ps at SS, hold +16.6 ps at FF, `make bank-pins`).
 
-Weaknesses that stay, with their figures: B0's last-violation stage routes its touched nets with the other wires
-kept on the route stage's extraction, which the test above supports but no finished B0 run has yet shown (r2's
-stage, extracting in its own session first, crashed in that route); flat timing
-of A0 leaves +1.4 ps of setup in function mode at SS, the least margin in the design; the functional bench leaves three
-mutants alive, in logic that this top never drives into a state where they act (run record *Bench, mutants and the
-project's own checks*); the sign-off runs the deck on a drawn sample of windows (46 of the partition's 230, 432 of the top's 2,158), not on the whole die; and a
-whole `make signoff` took about 15 hours without stops with full reroutes in the routed stages (release 1.0, r1);
-r2's partition, with the incremental routes, took 2 h 40 min to its views, and r2's whole run is not yet timed.
+Weaknesses that stay, with their figures: flat timing of A0 leaves +16.8 ps of setup at func SS on r4t and hold of
++3.1 ps at FF, the least margins in the design; the top's stages time port budgets over the top's registers only, so
+swap-top carries the 26 ps by which flat timing's reference arrived later in r4 as a fixed allowance, not as a figure
+it measures; the functional bench leaves three mutants alive, in logic that this top never drives into a state where
+they act (run record *Bench, mutants and the project's own checks*); the sign-off runs the deck on a drawn sample of
+windows (46 of the partition's 230, 432 of the top's 2,158), not on the whole die; and B0's stages look for 24 GB of
+free memory only when they start (r4's first B0 route was stopped by the machine's out-of-memory killer beside
+other runs).
 
 ## Tools
 
@@ -186,7 +194,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD with 
 | `make check-head`, `test-check-head` | floorplan and scan targets on the placed partition, and the check seen failing on a moved pin |
 | `make hold-head`, `hold-top`, `fix-head`, `swap-head` | the repair stage on each level's routed layout (the partition's fixes clock-pin and signal transitions, then hold), and the partition's last-violation stage (the partition's two route the nets that they touch and keep every other wire, the top's too); then the partition's threshold swap for the setup and transitions that the last route left, with no wire changed. The last-violation stage stops if its route leaves a routing marker (`make test-route-markers` shows the guard failing on a report with two markers and on a missing one) |
 | `make synth-top`, `floorplan-top`, `place-top`, `cts-top`, `route-top`, `eco-top`, `final-top`, `views-top` | the top flow with the partitions as blocks (a planned clock trunk, the tree stage ending with a hold repair in shift mode), to a merged GDS, and its hand-off views |
-| `make swap-top` | the top's threshold swap after its routed repair stage: on the extracted wires, RVT to LVT cells along paths with less than 15 ps of setup at SS, each swap kept only where hold through the cell keeps 5 ps; no wire changes |
+| `make swap-top` | the top's threshold swap after its routed repair stage: on the extracted wires, RVT to LVT cells along paths with less than 15 ps of setup at SS (41 ps on paths from input ports, for flat timing's later port reference), each swap kept only where hold through the cell keeps 5 ps; no wire changes |
 | `make reset-xcheck`, `scan-shift`, `scan-shift-top`, `measure` | the four-state reset simulation, the scan shift simulations of the partition and of every top chain, and the SLVT, hold-buffer and channel measurements |
 | `make flat-timing`, `ir-sum` | flat timing of the top with its eight partitions at every corner and mode, and the two levels' static drops added |
 | `make untimed-nets` | the nets that the flow's timer leaves without a transition, on each level's final database |
